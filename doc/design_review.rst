@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan of Killarney-DMM was reviewed before design work by engineers who had
+no part in it, working concrete cases through the plan. A second reading of the
+plan later added three cases (R2-1 to R2-3). Each finding below has its failing
+case, its severity, the fix now in the design, and the test or run that covers
+it. Test names are the testbench runs (``+test=NAME``) described in the test
+plan (tb/README.rst), the reference model's tests (``model/test_dmm_model.py``),
+assertions in the RTL, and sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Origin (-0.1, 0.1, 20), direction (0.02, 0.01, -1), shell [0, 0.1]: a
+       26-bit origin format marked the ray conservative and returned all 1,024
+       microtriangles.
+     - serious
+     - Wide X48 formats at ingest, the direction scaled by a power of two, the
+       origin moved to the shell crossings before anything is narrowed, and the
+       results clipped outward to a box around the triangle.
+     - model test ``test_far_origin_same_leaves``; bench run ``far``
+   * - DR-2
+     - Narrow footprints (P of 9 to 13) gave 1.64 to 1.77 parents per cycle.
+     - serious
+     - Overlapped pass switch, roots expanded directly by lane 0, 7 cycles a
+       ray in the projection, and a stated budget (workload mean P of at least
+       20; a narrow run reported against P/7).
+     - bench runs ``workload`` (FIGURE parents_per_cycle) and ``narrow``
+   * - DR-3
+     - Tail at 2,044 with four survivors and a root taking a slot reached 2,049,
+       and the end-of-pass partial row overwrote address 0.
+     - serious
+     - Roots never enter a queue set, the space check counts every child in
+       flight, parents that do not fit go out as coarse records, and the tail
+       never exceeds 2,048.
+     - bench run ``thick``; tail assertion in the compaction
+   * - DR-4
+     - Slope 0.2 and h_max = 0.1: a microtriangle just past the segment end was
+       culled although the ray can hit it.
+     - serious
+     - g_lo and g_hi move outward by the widening and by G's rounding bound.
+     - model test ``test_segment_end_hits``; bench run ``edges``
+   * - DR-5
+     - d = (0, 0, 1) gave a = b = c = 0 and returned every microtriangle.
+     - serious
+     - (a, b) normalized by a power of two; a ray with no in-plane direction
+       gets a = 1, b = 0 and the widened point's box.
+     - model test ``test_vertical_rays``; bench run ``vertical``
+   * - DR-6
+     - Scan-shift hold was never repaired, because in both mode SDCs the
+       scan hops are untimed.
+     - serious
+     - Placement, clock tree and repair use one flow SDC with scan_en left
+       free; the mode SDCs serve sign-off alone.
+     - sign-off timing, mode shift, hold at FF (not run yet)
+   * - DR-7
+     - With resp_ready low, done records for 20 rays had no room while their
+       tags were already free.
+     - serious
+     - A 64-bit done-pending vector drains into free response slots, and a tag
+       is freed only when its done record is accepted.
+     - bench run ``backpressure``
+   * - DR-8
+     - A synchronous reset did not reach registers behind a closed clock gate.
+     - minor
+     - Every gate's enable includes the reset.
+     - bench run ``reset_core``
+   * - DR-9
+     - A level limit of 6 overflowed the coordinates, and a negative slope
+       culled children that the line crosses.
+     - minor
+     - The level limit accepts 1 to 5 (SLVERR otherwise); a negative slope or
+       swapped shell bounds mark the ray conservative.
+     - bench runs ``registers`` and ``invalid``; model test
+       ``test_invalid_rays``
+   * - DR-10
+     - A resp_ready stall changed which parents went coarse, so an exact
+       per-ray comparison failed.
+     - minor
+     - A coarse record stands for its descendants, and the scoreboard checks
+       coverage.
+     - bench run ``stalls``
+   * - DR-11
+     - Seven staged records and eight survivors on a pass's last word need a
+       partial row in cycle 9, not 8.
+     - minor
+     - The turnaround is 10 cycles, the whole limit.
+     - assertion in the compaction; bench run ``thick``
+   * - DR-12
+     - The tag was freed at pass end in one place and on the done record in
+       another.
+     - minor
+     - The tag is freed on the done record's handshake.
+     - bench run ``backpressure``
+   * - R2-1
+     - a = b = 0.969 and slope times max abs(h) = 0.1: E is not a distance, so
+       a widening of 0.1 in E culled a microtriangle 0.11 to 0.14 away in E
+       that the displaced surface reaches.
+     - serious
+     - The displacement is widened by 1.5 (at least sqrt(2), the largest
+       length of (a, b)) in w, g_lo and g_hi.
+     - model test ``test_diagonal_widening``
+   * - R2-2
+     - With the level limit at 1 and resp_ready low, root expansions and
+       done-only beats took response entries that no credit covered.
+     - serious
+     - Every lane cycle, root or read, takes a response credit at issue, and a
+       beat of done records alone takes an entry only when one is free beyond
+       every credit already taken.
+     - bench run ``backpressure``; FIFO assertion in the response unit
+   * - R2-3
+     - Origin at u = -65,536 with d_v = 2^-24: the rounding of the direction
+       moved the line by 0.0078 at the triangle, more than a thin shell's w.
+     - serious
+     - An error term that grows with the largest coordinate of the origin and
+       the crossings is added to w, g_lo and g_hi.
+     - model test ``test_far_origin_direction_rounding``

@@ -1,0 +1,271 @@
+Killarney-DMM interface
+=======================
+
+The block has one request port on the west edge, one response port on the east
+edge in the same height band, and an AXI4-Lite register port, the clocks, the
+resets and scan on the south edge. Formats of the request, the candidate record
+and the ray-table row are given in the specification (Killarney-DMM
+specification, Formats).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 1.0 GHz
+   * - axi_clk
+     - in
+     - 1
+     - 
+     - south
+     - register clock, 500 MHz, edge-aligned with clk
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - south
+     - core reset, synchronous, active low
+   * - axi_rst_n
+     - in
+     - 1
+     - axi_clk
+     - south
+     - register reset, synchronous, active low
+   * - req_valid
+     - in
+     - 1
+     - clk
+     - west
+     - request valid
+   * - req_ready
+     - out
+     - 1
+     - clk
+     - west
+     - request accepted when req_valid and req_ready are both high at a rising edge of clk
+   * - req_data
+     - in
+     - 384
+     - clk
+     - west
+     - request (ray, triangle ID, tag)
+   * - resp_valid
+     - out
+     - 1
+     - clk
+     - east
+     - a response beat is offered
+   * - resp_ready
+     - in
+     - 1
+     - clk
+     - east
+     - beat accepted when resp_valid and resp_ready are both high
+   * - resp_slot_valid
+     - out
+     - 8
+     - clk
+     - east
+     - slot s of the beat holds a record
+   * - resp_data
+     - out
+     - 256
+     - clk
+     - east
+     - eight 32-bit records, slot s in bits 32s+31:32s
+   * - s_axi_awaddr
+     - in
+     - 8
+     - axi_clk
+     - south
+     - write address (byte)
+   * - s_axi_awvalid, s_axi_awready
+     - in, out
+     - 1
+     - axi_clk
+     - south
+     - write address handshake
+   * - s_axi_wdata
+     - in
+     - 32
+     - axi_clk
+     - south
+     - write data
+   * - s_axi_wstrb
+     - in
+     - 4
+     - axi_clk
+     - south
+     - write strobes
+   * - s_axi_wvalid, s_axi_wready
+     - in, out
+     - 1
+     - axi_clk
+     - south
+     - write data handshake
+   * - s_axi_bresp
+     - out
+     - 2
+     - axi_clk
+     - south
+     - write response (OKAY 0, SLVERR 2)
+   * - s_axi_bvalid, s_axi_bready
+     - out, in
+     - 1
+     - axi_clk
+     - south
+     - write response handshake
+   * - s_axi_araddr
+     - in
+     - 8
+     - axi_clk
+     - south
+     - read address (byte)
+   * - s_axi_arvalid, s_axi_arready
+     - in, out
+     - 1
+     - axi_clk
+     - south
+     - read address handshake
+   * - s_axi_rdata
+     - out
+     - 32
+     - axi_clk
+     - south
+     - read data
+   * - s_axi_rresp
+     - out
+     - 2
+     - axi_clk
+     - south
+     - read response (OKAY 0, SLVERR 2)
+   * - s_axi_rvalid, s_axi_rready
+     - out, in
+     - 1
+     - axi_clk
+     - south
+     - read data handshake
+   * - scan_en
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     - clk
+     - south
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - clk
+     - south
+     - scan chain outputs (tied low in the RTL, driven once the chains are stitched)
+
+Registers
+---------
+
+Byte addresses. Every register is 32 bits wide and word aligned. The low two
+address bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - LEVEL_LIMIT
+     - RW
+     - 5
+     - bits 2:0, the level limit given to rays admitted from now on (1 to 5)
+   * - 0x04
+     - STATUS
+     - RO
+     - 
+     - bit 0 busy (a ray in flight), bit 1 core in reset, bit 2 overflow seen, bit 3 conservative ray seen, bits 14:8 rays in flight (0 to 64)
+   * - 0x08
+     - RAYS_ACCEPTED
+     - RO
+     - 0
+     - requests accepted
+   * - 0x0C
+     - PARENTS_EXPANDED
+     - RO
+     - 0
+     - parents evaluated by the lanes, roots included
+   * - 0x10
+     - RECORDS_SENT
+     - RO
+     - 0
+     - candidate and coarse records accepted on the response
+   * - 0x14
+     - COARSE_RECORDS
+     - RO
+     - 0
+     - coarse records accepted on the response, conservative roots included
+   * - 0x18
+     - CONSERVATIVE_RAYS
+     - RO
+     - 0
+     - rays marked conservative at ingest
+   * - 0x1C
+     - ACTIVE_CYCLES
+     - RO
+     - 0
+     - clk cycles with at least one ray in flight
+
+The counters are 32 bits wide and wrap. The overflow-seen and conservative-seen
+bits are sticky. The counters and the sticky bits belong to the core and are
+cleared by the core reset alone.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - LEVEL_LIMIT written with 0, 6 or 7
+     - SLVERR, the register keeps its value
+   * - LEVEL_LIMIT written with wstrb[0] low
+     - OKAY, the register keeps its value
+   * - write to any other address
+     - SLVERR, nothing changes
+   * - read of an unmapped address (0x20 and above)
+     - SLVERR, rdata zero
+   * - LEVEL_LIMIT written while rays are in flight
+     - rays already accepted keep the limit they were accepted with; a request accepted on the clk edge that coincides with the write's handshake edge takes the old limit
+   * - a request whose tag is still in flight
+     - waits with req_ready low until that ray's done record has been accepted; a request for that tag can be accepted on the next rising edge of clk
+   * - several rays pending done records
+     - order among rays is free; every candidate and coarse record of a ray precedes its done record (an earlier beat, or a lower slot of the same beat)
+   * - resp_ready held low
+     - no record is lost; the lanes stop being fed once every response credit is taken, and requests are still accepted until tags or buffers run out
+   * - write set full
+     - a parent whose surviving children do not fit is returned unexpanded as a coarse record, which stands for all its descendants; counted, and the overflow-seen bit is set
+   * - conservative ray
+     - its root (level 0, u = v = 0, up) is returned as a coarse record, followed by its done record
+   * - core reset (rst_n low) alone
+     - every ray is flushed and no record of it is sent after the reset; the core counters and sticky bits clear; req_ready and resp_valid are low while the core is in reset; AXI keeps answering and STATUS shows the core in reset
+   * - AXI reset (axi_rst_n low) alone
+     - LEVEL_LIMIT returns to 5; the core keeps running; the AXI ready and valid outputs are low while the register logic is in reset
+   * - first cycle after a reset ends
+     - a request, a response beat or an AXI access is handled normally on the first rising edge of its clock after the reset input has been sampled high

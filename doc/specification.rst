@@ -1,0 +1,520 @@
+Killarney-DMM specification
+===========================
+
+Killarney-DMM culls displaced micro-meshes for one RT core. For each ray and
+displaced base triangle it returns every microtriangle, down to the ray's level
+limit (at most level 5 of the subdivision), that the ray can hit. The ray is
+projected into the base triangle's barycentric (u, v) plane, and its footprint,
+widened by the displacement shell, is walked breadth-first down the subdivision
+hierarchy, four children per level, as conservative rasterization would walk it.
+
+The block is one flat macro on ASAP7, clocked at 1.0 GHz, and is arrayed 144
+times on the GPU, mirrored on odd SMs. The traversal unit sits to the west and
+the intersection unit to the east. The ports and registers are specified in the
+interface document (Killarney-DMM interface), and the review of this plan in
+the design review table.
+
+Operation
+---------
+
+A request carries one ray in the base triangle's frame: origin, direction,
+inverse height direction, shell bounds and slope as FP32, a 32-bit
+base-triangle ID and a 6-bit tag. The ingest flushes denormals and converts each
+field to fixed point. The projection moves the origin to the two shell
+crossings and derives the line, the segment bounds and the widened half-width
+of the footprint. These go into one 256-bit ray-table row, which is written
+into both ray tables when the ray enters as a root.
+
+Work proceeds in passes. In each pass the sequencer reads the candidates of one
+queue set (the read set), two candidates a cycle, and the expansion lanes write
+the surviving children into the other set (the write set). A lane evaluates the
+line function E and the along-line function G at the parent's three corners and
+three edge midpoints, then tests the four children. A child survives when its
+three vertices do not all lie beyond +w or all beyond -w in E, and do not all
+lie below g_lo or all above g_hi in G. Survivors below the ray's level limit go
+to the compaction, which packs them into whole rows of the write set. Survivors
+at the level limit go to the response.
+
+A ray's root (the base triangle, level 0) never enters a queue. Lane 0 expands
+it in the cycle its row is written, and the ray's last children leave in pass
+k + limit - 1, where k is the pass of its root. At the end of that pass the
+ray's done record becomes pending, and it is sent in a free response slot. The
+tag is free again once the done record has been accepted.
+
+Formats
+-------
+
+Request fields
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - o_u
+     - origin, u
+   * - 63:32
+     - o_v
+     - origin, v
+   * - 95:64
+     - o_h
+     - origin, height
+   * - 127:96
+     - d_u
+     - direction, u
+   * - 159:128
+     - d_v
+     - direction, v
+   * - 191:160
+     - d_h
+     - direction, height (carried, not used by the culling)
+   * - 223:192
+     - r_h
+     - inverse height direction, 1/d_h as the traversal unit computed it
+   * - 255:224
+     - h_min
+     - lower shell bound
+   * - 287:256
+     - h_max
+     - upper shell bound
+   * - 319:288
+     - slope
+     - displacement slope: a shell point at height h lies at most slope * abs(h) from its base position in (u, v)
+   * - 351:320
+     - triangle
+     - base-triangle ID
+   * - 357:352
+     - tag
+     - ray tag
+   * - 383:358
+     - reserved
+     - zero
+
+The ray is defined by the request as given: it crosses height h at
+(o_u, o_v) + (h - o_h) * r_h * (d_u, d_v). The inverse height direction is
+authoritative, so a traversal unit that rounds 1/d_h gets the footprint of the
+line it rounded to.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Fraction bits
+     - Range
+     - Use
+   * - X48
+     - 48, two's complement
+     - 22
+     - [-2^25, 2^25)
+     - origin, shell bounds, crossings, widening
+   * - F26
+     - 26, two's complement
+     - 22
+     - [-8, 8)
+     - ray-table coefficients
+   * - M24
+     - 24-bit two's complement mantissa m, signed exponent e
+     - 
+     - m * 2^(e - 22)
+     - multiplier operands
+
+An M24 value is normalized: m lies in [2^22, 2^23) or [-2^23, -2^22), so its
+two top bits differ, or m and e are both zero. A positive value therefore lies
+in [2^e, 2^(e+1)) and a negative one in [-2^(e+1), -2^e). Rounding a value to
+M24 takes e from the exact value by that rule and rounds to a multiple of
+2^(e - 22) with floor or ceil, which keeps 23 significant bits. A ceil can reach
+the next power of two (m = 2^23, or m = -2^22 for a negative value), and the
+result is then renormalized without changing its value. Every later step uses
+only operand values, so any normalized form gives the same bits. For finite
+requests the exponents stay within [-256, 256], and 10 bits hold them.
+
+X48 and F26 have the same 22 fraction bits, so narrowing to F26 clips or
+saturates and never rounds.
+
+Rounding
+~~~~~~~~
+
+Every rounding is directed. floor means toward minus infinity, which for a two's
+complement value is truncation. ceil means toward plus infinity. Lower bounds
+are rounded with floor and upper bounds with ceil, and the roundings of the
+shell bounds, the height offsets and the displacement only lengthen the segment
+or widen the footprint. Values that are not bounds (the origin, the direction,
+the crossings, the line's coefficients and every product that feeds them) are
+rounded with floor, and their error is absorbed by the error term e below. The
+reference model (``model/dmm_model.py``) defines each step, and the RTL matches
+it bit for bit.
+
+Ingest
+~~~~~~
+
+1. A field whose exponent is zero is taken as zero, whatever its sign
+   (denormals flushed). A field whose exponent is 255 is non-finite.
+2. o_u, o_v, o_h and h_min convert to X48 with floor, h_max with ceil. A field
+   whose FP32 magnitude is 2^25 or more is out of range.
+3. The direction is scaled by a power of two. Let k be chosen so that
+   max(abs(d_u), abs(d_v)) * 2^k lies in [1/2, 1). The line direction
+   (du2, dv2) is then floor(d_u * 2^k * 2^22) and floor(d_v * 2^k * 2^22) as
+   F26 integers, so both lie in [-2^22, 2^22). If d_u = d_v = 0 the ray has a
+   point footprint, and du2 = 0, dv2 = -2^22 (that is, -1.0).
+4. Each crossing's height offset is formed in X48:
+   dh_hi = h_max - o_h and dh_lo = h_min - o_h - 1 ulp. Because o_h was
+   floored, these include the true offsets.
+5. The conservative flag is set by a non-finite value in any of the ten FP32
+   fields (d_h included), a negative slope (sign set and exponent not zero),
+   h_min above h_max (compared as FP32 values after the flush), any X48
+   conversion out of range, or a height offset whose magnitude is 2^25 or more.
+
+Projection
+~~~~~~~~~~
+
+Each product is an M24 by M24 multiplication on one of the two 24x24 signed
+multipliers. Its exact 48-bit result is either rounded to M24 or aligned into
+X48 with the stated rounding. The operands are rounded to M24 as follows:
+
+- r_h, d_u and d_v with floor, since a 24-bit significand and a sign need 25
+  bits,
+- dh_hi with ceil and dh_lo with floor,
+- u0, v0, u1 and v1 with floor,
+- du2 and dv2 exactly, because they have at most 23 significant bits,
+- slope and hmax_abs with ceil, because disp is an upper bound. hmax_abs is
+  whichever of h_min and h_max has the larger magnitude (h_max on a tie), taken
+  positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Operands
+     - Result
+   * - p1
+     - r_h * d_u
+     - s_u, M24 floor
+   * - p2
+     - r_h * d_v
+     - s_v, M24 floor
+   * - p3
+     - dh_hi * s_u
+     - u0 = o_u + p3, p3 X48 floor
+   * - p4
+     - dh_hi * s_v
+     - v0 = o_v + p4, p4 X48 floor
+   * - p5
+     - dh_lo * s_u
+     - u1 = o_u + p5, p5 X48 floor
+   * - p6
+     - dh_lo * s_v
+     - v1 = o_v + p6, p6 X48 floor
+   * - p7
+     - dv2 * u0
+     - X48 floor
+   * - p8
+     - du2 * v0
+     - X48 floor
+   * - p9
+     - du2 * u0
+     - X48 floor
+   * - p10
+     - dv2 * v0
+     - X48 floor
+   * - p11
+     - du2 * u1
+     - X48 floor
+   * - p12
+     - dv2 * v1
+     - X48 floor
+   * - p13
+     - slope * hmax_abs
+     - disp, X48 ceil
+
+The two multipliers give 14 product slots in the 7 cycles of one ray, and 13
+are used. The results depend only on these formulas, so the products can be
+issued in any order. If p3, p4, p5, p6 or p13 falls outside the X48 range it
+saturates and sets the conservative flag, and so does a crossing (u0, v0, u1 or
+v1) whose magnitude is 2^25 or more. p7 to p12 cannot leave the range, because
+their crossings are below 2^25 in magnitude and abs(du2) and abs(dv2) are at
+most 1. From the products:
+
+- c = p7 - p8, g0 = p9 + p10 and g1 = p11 + p12, formed exactly (49 bits).
+- widen = disp + ceil(disp / 2). A point displaced by d in (u, v) moves E and G
+  by at most d * abs((a, b)), and abs((a, b)) is at most sqrt(2) after the
+  scaling, so the displacement is widened by 1.5.
+- T = 1 + the largest integer part of abs(o_u), abs(o_v), abs(u0), abs(v0),
+  abs(u1), abs(v1), taken from the X48 values (the magnitude shifted right by
+  22). The error term e = T * 2^-18 + 2^-17 (in X48 ulps, 16 * T + 32) bounds
+  the rounding of the origin, the crossings, the direction and c, which all
+  grow with the distance from the triangle.
+- The row takes a = -dv2 and b = du2 (exact), c, w = widen + e,
+  g_lo = min(g0, g1) - widen - e and g_hi = max(g0, g1) + widen + e. c, g_lo
+  and g_hi are clipped to [-4, 4], and w saturates at the largest F26 value
+  (2^25 - 1 ulps). Over the base triangle abs(a*u + b*v) is below 2, so
+  clipping to that box never culls a child that the unclipped test would keep,
+  and a saturated w is larger than abs(E), which stays below 6 there.
+
+A conservative ray's row has a, b, c, w, g_lo and g_hi all zero, so no row bit
+depends on how a rejected field would have propagated. Its level limit, flag
+and base-triangle ID are filled in as usual.
+
+The along-line function uses the direction itself: G = b * u - a * v, so the
+row needs no separate coefficients. For a point footprint (a, b) = (1, 0),
+E = u - o_u and G = -v, and both intervals become the widened point's box.
+
+As an example, the ray from (-0.1, 0.1, 20) along (0.02, 0.01, -1) with
+r_h = -1, shell [0, 0.1] and slope 0.2 reaches the shell near (0.3, 0.3). It
+has T = 1, e = 48 and the row below (F26 integers in ulps of 2^-22), and at
+level limit 5 it expands 25 parents and returns 30 microtriangles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+     - Field
+     - Value
+   * - u0, v0
+     - 1249901, 1254096
+     - u1, v1
+     - 1258290, 1258290
+   * - a
+     - -1342177
+     - b
+     - 2684354
+   * - c
+     - -402653
+     - w
+     - 125879
+   * - g_lo
+     - 1075367
+     - g_hi
+     - 1333836
+   * - disp
+     - 83887
+     - widen
+     - 125831
+
+Ray-table row
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 25:0
+     - a (F26)
+   * - 51:26
+     - b (F26)
+   * - 77:52
+     - c (F26)
+   * - 103:78
+     - w (F26)
+   * - 129:104
+     - g_lo (F26)
+   * - 155:130
+     - g_hi (F26)
+   * - 158:156
+     - level limit (1 to 5)
+   * - 159
+     - conservative flag
+   * - 191:160
+     - base-triangle ID
+   * - 255:192
+     - zero
+
+The example ray above, with base-triangle ID 0x1234 and limit 5, packs to
+0x1234_5051_6930_1068_a700_7aed_ff9d_b230_a3d7_0beb_851f (upper bits zero).
+
+Candidate record
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:26
+     - ray tag
+   * - 25:23
+     - level (0 to 5)
+   * - 22
+     - orientation (0 up, 1 down)
+   * - 21:17
+     - u
+   * - 16:12
+     - v
+   * - 11:10
+     - kind (0 candidate, 1 coarse, 2 done)
+   * - 9:0
+     - zero
+
+At level L the grid has 2^L steps per side. An up triangle (u, v) has vertices
+(u, v), (u+1, v), (u, v+1) in grid steps, and a down triangle (u, v) has
+(u+1, v), (u, v+1), (u+1, v+1). A done record carries the tag, and its other
+fields are zero. The root is the up triangle (0, 0) at level 0.
+
+Children
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Child
+     - of up (U, V)
+     - of down (U, V)
+   * - 0
+     - up (2U, 2V)
+     - down (2U+1, 2V)
+   * - 1
+     - up (2U+1, 2V)
+     - down (2U, 2V+1)
+   * - 2
+     - up (2U, 2V+1)
+     - down (2U+1, 2V+1)
+   * - 3
+     - down (2U, 2V)
+     - up (2U+1, 2V+1)
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+The lane works in level-5 grid units, where a point (i, j) has u = i/32 and
+v = j/32 with i and j from 0 to 32. E and G are then exact integers in units of
+2^-27: E27 = a*i + b*j + 32*c and G27 = b*i - a*j, with a, b and c as F26
+integers. The bounds are scaled the same way (32*w, 32*g_lo, 32*g_hi). With
+the row limits above, E27, G27 and the scaled bounds all fit in 31 bits (two's
+complement). A parent at level L with base point
+Q = (U*s, V*s), s = 2^(5-L), has its six points at Q plus the offsets below
+(h = s/2), so the lane needs the products at Q and shifts by L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - up parent
+     - down parent
+   * - P0
+     - (0, 0)
+     - (s, 0)
+   * - P1
+     - (s, 0)
+     - (0, s)
+   * - P2
+     - (0, s)
+     - (s, s)
+   * - P3
+     - (h, 0)
+     - (h, h)
+   * - P4
+     - (0, h)
+     - (s, h)
+   * - P5
+     - (h, h)
+     - (h, s)
+
+Up parent: child 0 has P0, P3, P4; child 1 P3, P1, P5; child 2 P4, P5, P2;
+child 3 P3, P4, P5. Down parent: child 0 has P0, P3, P4; child 1 P3, P1, P5;
+child 2 P4, P5, P2; child 3 P3, P4, P5. (The labels were chosen so that both
+orientations share the table.)
+
+A child is culled when all three of its vertices have E27 > 32*w, or all have
+E27 < -32*w, or all have G27 < 32*g_lo, or all have G27 > 32*g_hi. A ray whose
+row has the conservative flag is not expanded: its root goes to the response as
+a coarse record.
+
+Why no hit is culled
+~~~~~~~~~~~~~~~~~~~~
+
+A ray hits the displaced surface at a point of height h in [h_min, h_max]. Its
+(u, v) there lies on the segment between the true crossings, and the base point
+q under the hit lies within slope * abs(h), so within disp, of that segment.
+Over the true segment the row's E lies between -e and +e, and G within
+[min(g0, g1) - e, max(g0, g1) + e] (budget below). The gradients of E and G
+have length abs((a, b)), at most sqrt(2), so at q abs(E) is at most w and G
+lies in [g_lo, g_hi]. An affine function takes its extremes over a triangle at
+the vertices, so every triangle containing q, at every level, has a vertex with
+E at most w, one with E at least -w, one with G at least g_lo and one with G at
+most g_hi, and none of the four culling tests fires. Clipping c, g_lo and g_hi
+and saturating w change no outcome, as shown under Projection.
+
+The error term covers the worst case of each rounding added up, in X48 ulps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Bound on E
+     - Bound on G
+   * - c, g0 and g1 from crossings rounded to M24, and their two floors
+     - 2T + 2
+     - 2T + 2
+   * - crossing off the true one: s_u and s_v each rounded three times (the
+       rounding of r_h is common and only moves it along the line), the origin
+       and p3 to p6 floored
+     - 8T + 4
+     - 12T + 4
+   * - direction rounded to 22 bits, over the segment length (at most
+       2.9 * T)
+     - 4T
+     - 0
+   * - total, against e = 16T + 32
+     - 14T + 6
+     - 14T + 6
+
+The outward roundings of h_min, h_max, dh_hi and dh_lo only lengthen the
+segment and need no share of e. The model's tests check this budget against the
+exact crossings of several thousand rays, including origins up to 10^6 away,
+and check every culled child against an exact rational distance to the segment.
+
+e grows with the distance of the origin from the triangle. A ray started 20,000
+units away gets e of about 0.076, the width of 2.4 level-5 microtriangles, so
+it returns more records than the same ray started at the shell. It is never
+made conservative for that reason alone. The test rays started 20 and 1,000
+units above the shell return the same records as their shell-started twins.
+
+Pipeline
+--------
+
+The passes, the queue sets, compaction, response credits and the done records
+are described in the sections below, one per unit. The lane pipeline, counted
+from the cycle the bank read is issued:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - bank read issued
+   * - 1
+     - bank data, 4:1 bank mux, parent register, tag compare
+   * - 2
+     - ray-table read (only on a new tag)
+   * - 3
+     - row register
+   * - 4
+     - grid positions and partial products of E and G at six points
+   * - 5
+     - sums
+   * - 6
+     - child tests, survivor bits
+   * - 7
+     - rank, rotate, tail update
+   * - 8
+     - full row write to the write set
+   * - 9
+     - partial row at the end of a pass
+
+Queue sets
+~~~~~~~~~~
+
+Eight fakeram_256x64 banks form two sets: set A is banks 0 to 3 and set B banks
+4 to 7. A word holds two records (bits 31:0 first). A row is the same address in
+the four banks of a set and holds eight records, record r of a row in bank r/2,
+half r mod 2. A set holds 2,048 records. Word j of a set (records 2j and 2j+1)
+is bank j mod 4, address j/4.
