@@ -180,7 +180,7 @@ Registers
 ---------
 
 Byte addresses. Every register is 32 bits wide and word aligned. The low two
-address bits are ignored.
+address bits are ignored, and unused bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ address bits are ignored.
      - LEVEL_LIMIT
      - RW
      - 5
-     - bits 2:0, the level limit given to rays admitted from now on (1 to 5)
+     - bits 2:0, the level limit given to rays admitted from now on (1 to 5); bits 31:3 are ignored on a write
    * - 0x04
      - STATUS
      - RO
@@ -233,7 +233,17 @@ address bits are ignored.
 
 The counters are 32 bits wide and wrap. The overflow-seen and conservative-seen
 bits are sticky. The counters and the sticky bits belong to the core and are
-cleared by the core reset alone.
+cleared by the core reset alone. A counter counts an event one clk cycle after
+it, so a read includes every event up to two clk cycles before the cycle whose
+closing edge accepts the read address. A sticky bit reads as set from the cycle
+after its event.
+
+The slave takes one write and one read at a time. Once a write's address has
+been accepted, s_axi_awready stays low until that write's response has been
+accepted, and s_axi_wready does the same once its data has been accepted.
+s_axi_arready stays low from the acceptance of a read address until its data
+has been accepted. Address and data of a write may arrive in either order or
+together.
 
 Outcomes where requests meet
 ----------------------------
@@ -252,13 +262,13 @@ Outcomes where requests meet
    * - read of an unmapped address (0x20 and above)
      - SLVERR, rdata zero
    * - LEVEL_LIMIT written while rays are in flight
-     - rays already accepted keep the limit they were accepted with; a request accepted on the clk edge that coincides with the write's handshake edge takes the old limit
+     - every ray keeps the limit that LEVEL_LIMIT held at the clk edge that accepted its request; a request accepted before the write's last handshake (AW or W) takes the old limit, one accepted at or after the edge where s_axi_bvalid is first high takes the new limit, and the order is free for a request accepted between the two
    * - a request whose tag is still in flight
-     - waits with req_ready low until that ray's done record has been accepted; a request for that tag can be accepted on the next rising edge of clk
+     - the request is taken into the two-entry request buffer and waits there until that ray's done record has been accepted; req_ready depends only on internal state, so it falls only once the buffer is full (a combinational path from req_data to req_ready would not fit the port budgets); the waiting request enters the projection on the clk edge after the done record's handshake at the earliest
    * - several rays pending done records
      - order among rays is free; every candidate and coarse record of a ray precedes its done record (an earlier beat, or a lower slot of the same beat)
    * - resp_ready held low
-     - no record is lost; the lanes stop being fed once every response credit is taken, and requests are still accepted until tags or buffers run out
+     - no record is lost; the response FIFO holds twelve beats, the lanes stop being fed once every response credit is taken, and requests are still accepted until tags or buffers run out
    * - write set full
      - a parent whose surviving children do not fit is returned unexpanded as a coarse record, which stands for all its descendants; counted, and the overflow-seen bit is set
    * - conservative ray
@@ -268,4 +278,4 @@ Outcomes where requests meet
    * - AXI reset (axi_rst_n low) alone
      - LEVEL_LIMIT returns to 5; the core keeps running; the AXI ready and valid outputs are low while the register logic is in reset
    * - first cycle after a reset ends
-     - a request, a response beat or an AXI access is handled normally on the first rising edge of its clock after the reset input has been sampled high
+     - each reset is registered at entry and passes a pipelined tree, so with the reset input sampled high at edge e, the port behind it accepts a transfer at edge e + 3 of its clock at the earliest, and never before; a request, response beat or AXI access presented from the first cycle after the reset ends is then handled normally

@@ -518,3 +518,198 @@ Eight fakeram_256x64 banks form two sets: set A is banks 0 to 3 and set B banks
 the four banks of a set and holds eight records, record r of a row in bank r/2,
 half r mod 2. A set holds 2,048 records. Word j of a set (records 2j and 2j+1)
 is bank j mod 4, address j/4.
+
+Passes
+~~~~~~
+
+A pass reads one queue set (its read set) and writes the survivors of its
+parents into the other set (its write set). The next pass reads that write set,
+so the two sets alternate. Each set has a committed word count, which the
+compaction raises by four words when it writes a full row (in the cycle after
+the write) and sets to the final count, rounded up to whole words, when the
+pass that writes the set ends. The set is then marked final.
+
+The sequencer reads one word a cycle at its head pointer while the head is
+below the committed count of the read set. A row write into the read set takes
+the four banks in that cycle and the read waits one cycle. When the read set is
+final and the head has reached its count, or the last word is read in this
+cycle, reading moves to the other set in the next cycle with the head at zero.
+This is the overlapped switch. The new read set is still being written by the
+pass that is draining, so reading stops whenever the head catches up with its
+committed count. The set just left becomes the write set of the new pass, and
+its tail, count and final mark are cleared one cycle later. After a reset set A
+is empty and final, so pass 0 reads nothing and switches in its first cycle.
+
+Words go into a buffer of three records, each kept with the set it came from.
+A lane cycle is started in c0 and takes its parents in c1 from the buffer and
+the word arriving from the banks, oldest first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane cycle
+     - Lane 0
+     - Lane 1
+   * - read
+     - the oldest record
+     - the next record, if it came from the same set
+   * - root
+     - the root from the ray stage
+     - the oldest buffered record, if it belongs to this pass and lane 1 holds
+       its ray's row, unless it is the last record of a pass whose reads are
+       done
+   * - idle
+     - nothing
+     - nothing
+
+A lane cycle therefore never mixes two passes, and lane 1 idles at a pass
+boundary. Roots go first. A root cycle needs a response credit and a row in the
+ray stage, and a read cycle needs a credit and at least one record. With one
+lane (LANES = 1) lane 0 takes one record a lane cycle. A word is read when the
+buffer, after the next lane cycle has taken its share, still has room for it,
+so it never holds more than three records. A root cycle counts as taking
+nothing in this check, because the tag compare of lane 1 is made in c1, and
+this keeps the compare off the bank read path.
+
+A pass ends for the lanes when reading has moved on and none of its records is
+left in the buffer. In that cycle an end marker is launched into the next slot
+of the pipeline (it may share the slot with the first lane cycle of the next
+pass), so it reaches the compaction one cycle after the pass's last
+lane cycle. Roots started from then on belong to the next pass. A pass with no
+records still ends and sends its marker, so that rays waiting for it get their
+done records. Such an empty pass takes 10 cycles.
+
+The sequencer has no encoded state machine. Its state is the read set and
+head, the pass fed to the lanes and the buffer, and the reader is in one of
+three conditions: reading (head below the committed count), waiting (caught up
+with a set that is not final) or switching (final count reached). Each cycle
+the feeder starts a root, read or idle lane cycle, and an end marker is due
+while the lanes' pass lags the read pass.
+
+Compaction
+~~~~~~~~~~
+
+In c7 the compaction takes the survivors that go to the queue (children below
+the level limit of parents that were not sent coarse), eight bits in all. It
+ranks them in lane and child order and rotates them by the tail of the write
+set into that set's staging ring of 16 records, where the record at tail
+position p sits in slot p mod 16. In the same cycle the tail of that set
+advances by the count of the eight bits. This update is the loop that must close
+in one cycle, and it holds a popcount of eight bits, a 12-bit add and the set
+mux.
+
+When the ring's fill passes a multiple of eight, the completed row is written in
+c8 to the four banks of the write set at address tail/8. Each set has its own
+ring, so the draining pass and the new pass never share one. The end marker of
+a pass reaches c7 one cycle after the pass's last lane cycle, and if the tail
+is not a multiple of eight the partial row is written in the next cycle. The
+committed count becomes final at the end of that cycle. The slots of a partial row
+beyond the tail hold stale records, which are never read. Bits 11:0 of a queued
+record are zero, and only bits 31:12 are staged.
+
+As an example, with seven records staged and eight survivors on the last lane
+cycle of a pass, the full row goes to the banks in c8 and the partial row of
+seven in c9, and the next pass can read that row from c10 on. This is the
+longest case, and the assertion DR-11 checks it.
+
+The room check is made in c6 on the registered tail of the write set, which
+the lane cycle ahead may still raise by eight. Lane 0's children go to the queue
+only if that tail is at most 2,036, and lane 1's only if it is at most 2,032.
+Otherwise the parent is sent to the response as a coarse record, the overflow
+event is raised, and the pass goes on. So the tail never exceeds 2,048, which is
+asserted.
+
+Response and credits
+~~~~~~~~~~~~~~~~~~~~
+
+Every lane cycle, root or read, takes one response credit in c0, and only a
+lane cycle that finds the credit signal high is started. In c8 the compaction
+hands the lane cycle's beat to the response FIFO with in_valid, whether or not
+any slot is used, and that returns the credit. A root at the level limit 1 or a
+conservative root therefore has its credit like any other lane cycle. resp_ready
+never stops the pipeline. Once all twelve credits are taken, no lane cycle is
+started and reads stop when the buffer is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slots
+     - Content
+   * - 0 to 3
+     - lane 0: child c in slot c, if it survives at the ray's level limit
+   * - 4 to 7
+     - lane 1: child c in slot 4 + c, if it survives at the ray's level limit
+   * - 0 or 4
+     - instead of the children, the lane's parent as a coarse record (kind 1) for
+       a conservative root or a parent whose children did not fit
+
+Done records take no credit. The response unit places them in the free slots of
+an incoming beat, or in a beat of their own only when an entry is free beyond
+every credit already taken.
+
+Tags and done records
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps four items of state for each of the 64 tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Set by
+     - Cleared by
+   * - busy
+     - admission (the ingest's admit pulse)
+     - acceptance of the ray's done record on the response port
+   * - waiting
+     - the root's lane cycle (c0)
+     - the end of the ray's done pass
+   * - done pass (3 bits)
+     - the root's lane cycle: the root's pass plus limit minus 1, or the root's
+       pass for a conservative ray, modulo 8
+     - not cleared, written again by the tag's next root
+   * - done pending
+     - the end of the done pass, if waiting
+     - the response unit placing the done record
+
+Passes end in order, and a pass counts as ended when its end marker reaches c8,
+which is after the last beat of the pass was handed to the response FIFO. So
+every record of a ray is in the FIFO before its done record is placed. Because
+the done pass lies at most four passes after the root's pass, a 3-bit pass
+number is enough. The busy vector goes to the ingest, which admits a request
+only when its tag is not busy, so a tag is free again in the cycle after its
+done record was accepted. Rays in flight is the count of busy tags, registered.
+
+Resets and clock gating
+-----------------------
+
+rst_n is registered at entry, passes one trunk register and then one leaf
+register for each unit, all on clk, so the core reset reaches the units three
+rising edges after the pin. axi_rst_n has the same tree on axi_clk for the
+register slave. The request port, the response port and the AXI ports are held
+closed from the edge after the reset input is sampled low until the leaves have
+deasserted. With rst_n sampled high at edge e, the core leaves reset after edge
+e + 2 and can accept a request or hand out a beat at edge e + 3. The AXI port
+counts the same three edges of axi_clk.
+
+A core reset alone empties the queue sets (their contents are dropped, not
+cleared), the buffer, the ray stage, the lanes and the response FIFO, and frees
+every tag. The counters and sticky bits follow the core reset, and STATUS shows
+the core in reset while the counters' leaf is asserted. An AXI reset alone
+restores the registers and leaves the core running.
+
+Wide registers that load rarely sit behind clock gates, and every gate's enable
+includes the unit's reset so that a reset reaches each register behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Enable
+   * - ray stage
+     - four row entries (198 bits each), table-write register
+     - row accepted into that entry, root in c1
+   * - compaction
+     - 16 ring slots per set (20 bits each), 8 beat slots
+     - record written to that slot
