@@ -26,7 +26,12 @@ assertions in the RTL, and sign-off runs.
      - Wide X48 formats at ingest, the direction scaled by a power of two, the
        origin moved to the shell crossings before anything is narrowed, and the
        results clipped outward to a box around the triangle.
-     - model test ``test_far_origin_same_leaves``; bench run ``far``
+     - model tests ``test_dr1_far_origin_matches_shell_start`` (o_h = 20, 1e3,
+       a steep ray from 1e6 and the d_h = 0.05 grazing ray give exactly the
+       twin's leaves) and ``test_dr1_far_origin_widens_by_error_term_only``;
+       bench run ``far``. Open: the review's own direction from o_h = 1e6
+       starts 20,000 units away in (u, v), and its error term (0.076) returns
+       240 leaves against the twin's 30, a superset, not an equal set.
    * - DR-2
      - Narrow footprints (P of 9 to 13) gave 1.64 to 1.77 parents per cycle.
      - serious
@@ -47,13 +52,15 @@ assertions in the RTL, and sign-off runs.
        culled although the ray can hit it.
      - serious
      - g_lo and g_hi move outward by the widening and by G's rounding bound.
-     - model test ``test_segment_end_hits``; bench run ``edges``
+     - model tests ``test_dr4_segment_ends`` and
+       ``test_dr4_oracle_catches_unwidened_ends``; bench run ``edges``
    * - DR-5
      - d = (0, 0, 1) gave a = b = c = 0 and returned every microtriangle.
      - serious
      - (a, b) normalized by a power of two; a ray with no in-plane direction
        gets a = 1, b = 0 and the widened point's box.
-     - model test ``test_vertical_rays``; bench run ``vertical``
+     - model tests ``test_dr5_vertical`` and
+       ``test_dr5_tiny_in_plane_direction``; bench run ``vertical``
    * - DR-6
      - Scan-shift hold was never repaired, because in both mode SDCs the
        scan hops are untimed.
@@ -79,8 +86,9 @@ assertions in the RTL, and sign-off runs.
      - minor
      - The level limit accepts 1 to 5 (SLVERR otherwise); a negative slope or
        swapped shell bounds mark the ray conservative.
-     - bench runs ``registers`` and ``invalid``; model test
-       ``test_invalid_rays``
+     - bench runs ``registers`` and ``invalid``; model tests
+       ``test_dr9_conservative`` and
+       ``test_dr9_flushed_fields_are_not_conservative``
    * - DR-10
      - A resp_ready stall changed which parents went coarse, so an exact
        per-ray comparison failed.
@@ -107,7 +115,8 @@ assertions in the RTL, and sign-off runs.
      - serious
      - The displacement is widened by 1.5 (at least sqrt(2), the largest
        length of (a, b)) in w, g_lo and g_hi.
-     - model test ``test_diagonal_widening``
+     - model tests ``test_review_diagonal_widening`` and
+       ``test_review_diagonal_needs_one_and_a_half``
    * - R2-2
      - With the level limit at 1 and resp_ready low, root expansions and
        done-only beats took response entries that no credit covered.
@@ -122,4 +131,5 @@ assertions in the RTL, and sign-off runs.
      - serious
      - An error term that grows with the largest coordinate of the origin and
        the crossings is added to w, g_lo and g_hi.
-     - model test ``test_far_origin_direction_rounding``
+     - model tests ``test_review_far_origin`` and
+       ``test_error_term_covers_rounding``

@@ -21,19 +21,19 @@ core 1.4 times as wide as it is tall. With two lanes the figures are:
    * - Item
      - Value
    * - standard cells after synthesis
-     - 8,095 um2 (58,740 cells)
+     - 8,166 um2 (59,487 cells)
    * - macros (eight fakeram_256x64, two fakeram7_64x256)
      - 8 x 702.2 + 2 x 1,556.1 = 8,730 um2
    * - core area at 56%
-     - (8,095 + 8,730) / 0.56 = 30,045 um2
+     - (8,166 + 8,730) / 0.56 = 30,171 um2
    * - core
-     - 205.25 x 146.61 um (543 rows of 0.27 um)
+     - 205.63 x 146.88 um (544 rows of 0.27 um)
    * - die, with 2.16 um for the pins on each side
-     - 209.57 x 150.93 um
+     - 209.95 x 151.20 um
 
 The core height is rounded to whole rows and the width to whole sites, so the
-utilization at the floorplan reads 0.559 to 0.561. Scan, taps and repair raise
-it after placement (see Results).
+utilization at the floorplan reads 0.559 to 0.561. Scan flops, taps and repair
+buffers raise it to about 59% after placement.
 
 Macros
 ------
@@ -62,7 +62,7 @@ which way the pins look.
      - R0
      - west, into a 5 um channel of their own
 
-The bank row takes 8 x (16.72 + 5) = 173.8 um of the 205.25 um core. The 31 um
+The bank row takes 8 x (16.72 + 5) = 173.8 um of the 205.6 um core. The 32 um
 left at its west end holds logic. Sets A and B alternate along the row, so the
 compaction's row writes and the sequencer's reads each spread over the whole
 row. A halo of 1.08 um (four rows) around every macro is kept free of cells and
@@ -99,9 +99,9 @@ Pins
      - 119
      - 0.192 um pitch, 22.7 um in all, clocks in the middle
 
-The band is centred on the core's middle (75.5 um), from 54.5 to 96.5 um, which
-lies between the tops of the ray tables (50.0 um with the halo) and the bank row
-(105.6 um with the halo). The first and last pins on both sides sit on the same
+The band is centred on the core's middle (75.6 um), from 54.6 to 96.6 um, which
+lies between the tops of the ray tables (50.0 um with the halo) and the bottom of
+the bank row (105.9 um with the halo). The first and last pins on both sides sit on the same
 M4 tracks, so a mirrored copy meets both neighbours. The north edge has no pins.
 
 Power grid
@@ -252,8 +252,3 @@ eight chains of lengths within one, every scan flop in exactly one chain, a
 clock change only through a lockup latch, and nothing of a signal above M7.
 make check_floorplan_bad moves one response pin 10 um above the band in a copy,
 and mirrors one bank in another, and fails unless the check fails on each.
-
-Results
--------
-
-See runs/ for the figures of each run.

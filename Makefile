@@ -1,0 +1,35 @@
+# Killarney-DMM: tests, flow, sign-off and hand-off views
+NUM_CORES ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/flow.mk
+-include flow/backend.mk
+
+.PHONY: ci model unit smoke bench mutants coverage signoff
+
+# what CI runs (scripts/ci.sh prints one line a step and the closing count)
+ci:
+	scripts/ci.sh
+
+# reference model and its exact oracle
+model:
+	python3 -m pytest model -q
+
+# unit benches against the model, on Icarus
+unit:
+	tests/unit/run_lane.sh
+	tests/unit/run_project.sh
+	tests/unit/run_resp_regs.sh
+
+smoke:
+	tests/unit/run_top_smoke.sh
+
+# sign-off checks on the sources alone, each in its own folder
+bench:
+	signoff run signoff/dmm.toml --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
+
+mutants:
+	signoff run signoff/dmm.toml --only mutants --out build/signoff/mutants -j $(NUM_CORES)
+
+coverage:
+	signoff run signoff/dmm.toml --only coverage --out build/signoff/coverage -j $(NUM_CORES)
