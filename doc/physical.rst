@@ -246,9 +246,11 @@ stitch.
 
 scripts/check_floorplan.tcl holds the placed database and the flow settings to
 the targets: utilization at the floorplan within 0.005 of 0.56, aspect within
-0.005 of 1.4, halos free of cells, each macro's pins facing a channel of its
-own inside the core, pin sides, the matching west and east bands, no north pin,
-eight chains of lengths within one, every scan flop in exactly one chain, a
+0.005 of 1.4, no row inside a halo (and no cell, once the cells are legal),
+each macro's pins facing a channel of its own inside the core, pin sides, the
+matching west and east bands, no north pin, eight chains of lengths within one, every scan flop in exactly one chain, a
 clock change only through a lockup latch, and nothing of a signal above M7.
 make check_floorplan_bad moves one response pin 10 um above the band in a copy,
-and mirrors one bank in another, and fails unless the check fails on each.
+and mirrors one bank in another, and fails unless the check fails on each. make
+flow_ci runs the stages through the stitch and both floorplan targets on the
+stitched database, and make early runs sign-off's early checks on the placed one.

@@ -1,0 +1,97 @@
+# Libraries at the corners named in ::corners, for the stages after placement
+#
+# setup.tcl reads every library for the slow corner alone. We name the corners first and read each of
+# its files once a corner, with _SS_ in the file name changed to that corner's. The SRAM models have a
+# typical view only, so they serve every corner.
+if {![info exists ::corners]} { set ::corners {slow SS fast FF} }
+define_corners {*}[dict keys $::corners]
+
+rename read_liberty read_liberty_all
+proc read_liberty {file} {
+    dict for {corner tag} $::corners {
+        read_liberty_all -corner $corner [string map [list _SS_ _${tag}_] $file]
+    }
+}
+source [file join [file dirname [info script]] setup.tcl]
+rename read_liberty {}
+rename read_liberty_all read_liberty
+
+# Later stages keep the wire estimate of the clock tree: M5, which carries the clock's long runs,
+# has 19 ohm/um where the platform's default for clock wires is 51.
+proc set_clock_wire_model {} {
+    set_wire_rc -clock -layer M5
+}
+
+# clock tree
+set cts(root_buffer) BUFx16f_ASAP7_75t_SL
+set cts(buffers) {BUFx12_ASAP7_75t_SL}
+set cts(balance_buffer) BUFx2_ASAP7_75t_L
+set cts(balance_tolerance) 10.0
+set cts(balance_limit) 40
+
+# repair after the tree, margins in ps and percent
+set repair(slew_margin) 10
+set repair(cap_margin) 10
+set repair(setup_margin) 10
+set repair(hold_margin) 10
+set repair(hold_buffer_percent) 20
+set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+set route(layer_adjustment) 0.25
+set route(congestion_iterations) 50
+set route(end_iteration) 64
+
+# Weak and unscannable cells stay out of every repair.
+set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# Latency of every register clock pin, without the SRAMs, as min, mean and max in ps for each clock
+# at each corner
+proc clock_latencies {} {
+    set found {}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure [get_name $clock]] name pins means
+        set times {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners { dict lappend times $corner [expr {$time * 1e12}] }
+        }
+        dict for {corner values} $times {
+            set values [lsort -real $values]
+            dict set found $name $corner [list [lindex $values 0] \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] [llength $values]]
+        }
+    }
+    return $found
+}
+
+proc report_clock_tree {} {
+    dict for {clock corners} [clock_latencies] {
+        dict for {corner figures} $corners {
+            lassign $figures least mean most count
+            puts [format "clock %-8s %-5s %6d sinks  latency min %6.1f mean %6.1f max %6.1f ps  skew %5.1f ps" \
+                $clock $corner $count $least $mean $most [expr {$most - $least}]]
+        }
+    }
+}
+
+proc report_slack_summary {label} {
+    foreach corner [dict keys $::corners] {
+        set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
+        puts [format "slack %-12s %-5s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $label $corner $setup $tns $hold]
+    }
+}
+
+# Figures and worst paths of a stage under build/pnr/reports
+proc write_stage_reports {stage} {
+    set reports $::pnr/reports
+    file mkdir $reports
+    set prefix $reports/$stage
+    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $prefix.setup.txt
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $prefix.setup.txt
+    report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end > $prefix.hold.txt
+    report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >> $prefix.hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
+    report_design_area > $prefix.area.txt
+}

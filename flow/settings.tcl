@@ -1,0 +1,29 @@
+# Floorplan, scan and routing targets, read by the flow stages and by the floorplan check
+
+# floorplan
+set floorplan(utilization) 0.56
+set floorplan(aspect) 1.4
+set floorplan(core_margin) 2.16
+set floorplan(bank_channel) 5.0
+set floorplan(macro_halo) 1.08
+set floorplan(band_height) 42.0
+set floorplan(tables) {*table0* *table1*}
+set floorplan(bank_sets) {*queue_a* *queue_b*}
+
+# pins
+set pins(edge_layer) M4
+set pins(south_layer) M5
+set pins(south_pitch) 0.192
+
+# power grid
+set power(bump_pitch) 50.0
+
+# scan
+set scan(chains) 8
+set scan(lockup_master) DLLx1_ASAP7_75t_L
+
+# placement and routing
+set place(density) 0.60
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(top_layer) M7
