@@ -1,0 +1,58 @@
+# The project's own checks of the targets that sign-off does not measure
+OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_HOME ?= /opt/orfs/flow
+OWN_THREADS ?= 2
+
+OWN_DATABASE ?= $(OWN_ROOT)/build/pnr/final.odb
+OWN_FLOORPLAN ?= $(OWN_ROOT)/build/pnr/1_floorplan.odb
+OWN_SPEF ?= $(wildcard $(OWN_ROOT)/build/pnr/final.spef)
+OWN_BUILD := $(OWN_ROOT)/build/own
+OWN_TCL = env DMM_THREADS=$(OWN_THREADS) openroad -no_init -exit -threads $(OWN_THREADS)
+
+OWN_CHECKS := scan_shift four_state check_clocks check_outline check_vt_share check_pin_bands
+
+.PHONY: own_checks own_checks_bad $(addprefix own_,$(OWN_CHECKS))
+
+# Each check prints its verdicts, keeps its log in build/own/logs, and passes only on a clean exit
+# with its closing line.
+own_run = cd $(OWN_ROOT) && mkdir -p $(OWN_BUILD)/logs && { $(2) ; } >$(OWN_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+    grep -E "^(PASS|FAIL|INFO) |^$(1): " $(OWN_BUILD)/logs/$(1).log; \
+    [ $$status -eq 0 ] && grep -q "^$(1): all passed" $(OWN_BUILD)/logs/$(1).log
+
+own_scan_shift:
+	@$(call own_run,scan_shift,scripts/scan_shift.sh $(OWN_DATABASE))
+own_four_state:
+	@$(call own_run,four_state,scripts/four_state.sh)
+own_check_clocks:
+	@$(call own_run,check_clocks,DMM_DATABASE=$(OWN_DATABASE) DMM_SPEF=$(OWN_SPEF) $(OWN_TCL) scripts/check_clocks.tcl)
+own_check_outline:
+	@$(call own_run,check_outline,DMM_FLOORPLAN=$(OWN_FLOORPLAN) DMM_DATABASE=$(OWN_DATABASE) $(OWN_TCL) scripts/check_outline.tcl)
+own_check_vt_share:
+	@$(call own_run,check_vt_share,DMM_DATABASE=$(OWN_DATABASE) $(OWN_TCL) scripts/check_vt_share.tcl)
+own_check_pin_bands:
+	@$(call own_run,check_pin_bands,DMM_DATABASE=$(OWN_DATABASE) $(OWN_TCL) scripts/check_pin_bands.tcl)
+
+# every check, even after one has failed
+own_checks:
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) -f $(OWN_ROOT)/flow/own_checks.mk --no-print-directory own_$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; [ $$failed -eq 0 ]
+
+# Each check must fail on a faulty copy of its input, and on the item that the fault breaks.
+OWN_FAULTS := scan_shift:crossed_input:chain_0 four_state:bvalid_reset:s_axi_bvalid \
+    check_clocks:late_axi_clk:root_balance check_outline:short_core:utilization \
+    check_vt_share:all_slvt:slvt_share check_pin_bands:resp_pin_up:band_match
+
+own_checks_bad:
+	@mkdir -p $(OWN_BUILD)/bad; missed=0; for entry in $(OWN_FAULTS); do \
+	    check=$${entry%%:*}; rest=$${entry#*:}; fault=$${rest%%:*}; item=$${rest#*:}; \
+	    log=$(OWN_BUILD)/bad/$$check.log; \
+	    if env DMM_FAULT=$$fault $(MAKE) -f $(OWN_ROOT)/flow/own_checks.mk --no-print-directory own_$$check >$$log 2>&1; then \
+	        echo "MISSED $$check passed with the fault $$fault"; missed=$$((missed + 1)); \
+	    elif grep -q "^FAIL $$item " $$log; then \
+	        echo "FAILS  $$check with $$fault: $$(grep -m1 "^FAIL $$item " $$log)"; \
+	    else \
+	        echo "MISSED $$check failed with $$fault, but not on $$item"; grep "^FAIL" $$log | head -3; missed=$$((missed + 1)); \
+	    fi; \
+	done; [ $$missed -eq 0 ]
