@@ -14,7 +14,7 @@ from the flow's synth_stat report.
      - Buffers and ties
      - Cells without them
      - Flip-flops and gates
-     - Area (um2)
+     - Area with the macros (um2)
    * - 2
      - 58,623
      - 4,025
@@ -38,6 +38,8 @@ sign-off measure decides and because only two lanes can reach the specified
 The later synthesis of the same RTL in run 003 gave 59,497 cells with the ten
 macros, the small difference coming from RTL edits between the two runs.
 
-The cell area is about twice the plan's estimate of 0.14 um2 a cell times
-51,000, because a third of the area is flip-flops (the response FIFO alone
-holds 3,257 of them and the projection 2,733).
+The ten macros take 8,730 um2 of the area, so the standard cells of the
+LANES = 2 netlist take about 7,930 um2, against the plan's estimate of
+7,100 um2 (51,000 cells at 0.14 um2). About a fifth of the cells are
+flip-flops; the response FIFO alone holds 3,257 of them and the projection
+2,733.

@@ -1,4 +1,4 @@
-run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,cell area um2,note
-001-trial-synthesis,239ff69,synthesis,,,,,,16656,"LANES=2: 58,623 cells (54,598 without buffers and ties); LANES=1: 49,579 (46,038)"
+run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,standard-cell area um2,note
+001-trial-synthesis,239ff69,synthesis,,,,,,7926,"LANES=2: 58,623 cells (54,598 without buffers and ties); LANES=1: 49,579 (46,038)"
 002-first-placement,239ff69,detailed placement,-1396.7,-4523898,-8983,,,,scan_en to 11,000 SE pins timed at 1 GHz and unbuffered
 003-placement,239ff69,detailed placement,34.1,0,-8.8,,,,scan_en setup at the tester period; repair_design after the stitch; bank channel rows removed

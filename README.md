@@ -17,32 +17,51 @@ east in one band).
 
 ## Targets
 
-Figures are from commit 44629d9 unless a row says otherwise. The design is
-**not signed off**: no routed database or whole sign-off run exists yet.
+The design is **not signed off**: no whole sign-off run has been made yet.
+Each figure names the run that made it. The runs are recorded in runs/ and
+were made on commit 5a2fbaa; the later commits up to this one change only the
+bench, documents and back-end scripts, not the RTL or the constraints.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement | 1.0 ns, WNS no worse than -50 ps | +34.1 ps, TNS 0 | runs/002_003_placement.rst |
-| Hold at SS before the clock tree | (repaired after the tree) | -8.8 ps on req_data | run 003 |
+| Core clock, setup at SS after placement | 1.0 ns, WNS no worse than -50 ps | +34.1 ps, TNS 0 | run 003 |
+| Setup at SS after the tree and repair | 1.0 ns | +10.3 ps, TNS 0 | run 004 |
+| Hold at FF after repair | 0 | +8.6 ps (+7.0 ps at global route) | run 004 |
+| Insertion delay, clk | at most 350 ps (target 250) | 299 to 353 ps with 5% derate: **missed by 3 ps** | run 004 |
+| Insertion delay, axi_clk | at most 350 ps | 328 to 337 ps | run 004 |
+| Skew, clk and axi_clk | at most 80 ps | 54.1 ps and 9.6 ps | run 004 |
+| Roots balanced | within 20 ps | 16.2 ps | run 004 |
+| Global-route overflow | none | none | run 004 |
 | Sustained expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | `make bench`, run workload |
 | Narrow footprint (P = 10.8) | reported against P/7 = 1.546 | 1.545 | `make bench`, run narrow |
-| Cells | about 51,000 (ceiling 102,000) | 59,497 at synthesis with LANES = 2 | runs/001_trial_synthesis.rst |
-| Utilization, aspect | 56%, 1.4:1 | 55.9% at the floorplan, 1.400 (205.63 x 146.88 um core) | run 003 |
+| Cells | about 51,000 (ceiling 102,000) | 59,497 at synthesis with LANES = 2; about 72,000 after 12,720 hold buffers | runs 001, 004 |
+| Utilization, aspect | 56%, 1.4:1 | 55.9% at the floorplan, 1.400 (205.63 x 146.88 um core, die 209.95 x 151.20 um) | run 003 |
 | SLVT share | at most 35% | 8.6% | run 003 |
-| Scan | eight chains | 8 chains of 1,366 to 1,367 flops, one lockup latch | run 003 |
-| Insertion delay, skew | 350 ps, 80 ps | not built yet | |
+| Scan | eight chains | 8 chains of 1,366 to 1,367 flops, one lockup latch; the shift simulation passes | run 003, `make own_scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
 | Static IR drop | 3% per rail | not run yet | |
-| Routing, DRC, LVS, antennas | clean | not run yet | |
+| Detailed routing, DRC, LVS, antennas | clean | not finished | |
 
 ## Status
 
 Closed: the specification, interface, review table and bit-exact reference
-model; the full RTL at LANES = 2; the testbench with the workload figure;
-constraints by mode; the flow through detailed placement with placed timing at
-SS within 5% of the period.
+model; the full RTL at LANES = 2; the self-checking testbench (twelve runs,
+all passing) with the workload figure; constraints by mode; the flow through
+detailed placement with placed timing at SS within 5% of the period; CI (a
+fresh clone passes `make ci`: 9 passed, 0 failed, in about 31 minutes on four
+threads, most of it timing-driven global placement).
 
-Open: clock trees, routing, GDS and a whole sign-off run in both modes;
-coverage and mutants; the project's own sign-off scripts; RTL freeze.
+Open: detailed routing, ECO, fill, GDS and the hand-off views; a whole
+`signoff run` in both modes at SS, TT and FF with its misses in
+signoff/pending; the clk insertion delay (353 ps against 350 ps); the number
+of hold buffers; RTL freeze. There is one level (dmm, flat), so flat timing
+is the sign-off run itself.
+
+Known weaknesses: for the design review's own ray from o_h = 1e6 the error
+term returns a superset of the leaves of the same ray started at the shell
+(240 against 30), see doc/design_review.rst, DR-1. Two control mutants
+survive; they are listed in tb/README.rst.
 
 ## Layout of the repository
 
@@ -85,3 +104,6 @@ test) and `signoff run --early` on the placed database. Other targets:
 | make synth | synthesis |
 | make place_report | floorplan to detailed placement, SS timing and the picture |
 | make check_floorplan | floorplan and scan targets on the placed database |
+| make coverage | line and branch coverage of the bench |
+| make own_checks | the project's own sign-off scripts on the final database |
+| make own_checks_bad | each own check shown failing on a perturbed copy |
