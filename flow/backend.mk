@@ -52,13 +52,12 @@ $(PNR)/final.gds: $(FLOW)/gds.py $(PNR)/final.odb
 	$(BACKEND_STAGE) env FLOW_HOME=$(FLOW_HOME) DMM_DEF=$(PNR)/final.def DMM_OUTPUT=$@ \
 	    DMM_IMAGE=$(PNR)/reports/routed.png klayout -zz -r $<
 
-# Each timing model comes from a session with its own corner alone. The abstract, netlist, SPEF and
-# SDC come last, from the slow session.
+# The abstract, netlist, SPEF and SDC come from one session, and each timing model from a session of
+# its own with one corner loaded.
 VIEW_SESSION = env FLOW_HOME=$(FLOW_HOME) DMM_THREADS=$(BACKEND_THREADS) DMM_INPUT=$(PNR)/final.odb DMM_VIEWS=$(VIEWS) \
     openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW)/views.tcl
 
 views: $(VIEWS)/dmm_top.lef
 $(VIEWS)/dmm_top.lef: $(FLOW)/views.tcl $(BACKEND_TCL) $(addprefix $(DMM_ROOT)/constraints/,dmm_func.sdc dmm_common.sdc dmm_func_ports.sdc) $(PNR)/final.odb
-	$(BACKEND_STAGE) sh -c "mkdir -p $(VIEWS) && \
-	    env DMM_CORNER=TT $(VIEW_SESSION) && env DMM_CORNER=FF $(VIEW_SESSION) && \
-	    env DMM_CORNER=SS DMM_OUTPUT=$@ $(VIEW_SESSION)"
+	$(BACKEND_STAGE) sh -c "mkdir -p $(VIEWS) && rm -f $@ && env DMM_VIEW=abstract $(VIEW_SESSION) && \
+	    env DMM_VIEW=SS $(VIEW_SESSION) && env DMM_VIEW=TT $(VIEW_SESSION) && env DMM_VIEW=FF $(VIEW_SESSION)"

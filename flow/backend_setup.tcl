@@ -26,8 +26,11 @@ proc set_clock_wire_model {} {
 set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(buffers) {BUFx12_ASAP7_75t_SL}
 set cts(balance_buffer) BUFx2_ASAP7_75t_L
+set cts(sram_buffer) BUFx12_ASAP7_75t_SL
+set cts(leaf_step) 18.0
+set cts(root_step) 19.0
 set cts(balance_tolerance) 10.0
-set cts(balance_limit) 40
+set cts(root_tolerance) 20.0
 
 # repair after the tree, margins in ps and percent
 set repair(slew_margin) 10
@@ -41,6 +44,10 @@ set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 set route(layer_adjustment) 0.25
 set route(congestion_iterations) 50
 set route(end_iteration) 64
+
+# fill
+set finish(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set finish(physical_cells) {FILLER* TAPCELL*}
 
 # Weak and unscannable cells stay out of every repair.
 set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
@@ -94,4 +101,12 @@ proc write_stage_reports {stage} {
     report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >> $prefix.hold.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
     report_design_area > $prefix.area.txt
+}
+
+# Parasitics extracted from the routed wires, written to a SPEF and read back for every corner
+proc extract_routed_parasitics {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [dict keys $::corners] { read_spef -corner $corner $spef }
 }

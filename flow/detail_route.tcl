@@ -5,9 +5,8 @@ if {![grt::have_routes]} { error "[file tail $::env(DMM_INPUT)] has no global ro
 
 set reports $pnr/reports
 file mkdir $reports
-lassign [split $route(signal_layers) -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_end_iter $route(end_iteration) -output_drc $reports/10_drt.drc.rpt \
+# The layers come from set_routing_layers in the parasitics model: M2 to M7, clocks from M4.
+detailed_route -droute_end_iter $route(end_iteration) -output_drc $reports/10_drt.drc.rpt \
     -output_maze $reports/10_drt.maze.log -drc_report_iter_step 10 -verbose 1
 
 check_antennas -report_file $reports/10_drt.antenna.txt

@@ -19,9 +19,10 @@ repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100 -verbos
 report_slack_summary setup
 
 # The SRAM inputs need about 50 ps of hold at every corner, which the delay cells give with far
-# fewer instances than buffers.
+# fewer instances than buffers. The scan hops and SRAM inputs took 12,700 hold buffers here, past
+# the share that the later stages allow, so this pass gets a larger one.
 unset_dont_use $repair(hold_cells)
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) -verbose
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent 30 -verbose
 set_dont_use $backend_dont_use
 report_slack_summary hold
 

@@ -1,0 +1,158 @@
+Killarney-DMM back end
+======================
+
+The back end takes the placed database (build/pnr/6_dpl.odb) through the clock
+tree, timing repair, global and detailed routing, a scripted ECO and fill to the
+final database, its GDS and the hand-off views. Every stage is an OpenROAD
+session of its own, run by make through flow/stage.sh, and saves a database
+that the next stage reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Output
+     - Work
+   * - cts
+     - build/pnr/7_cts.odb
+     - clock trees for clk and axi_clk, SRAM clocks, balancing
+   * - repair
+     - build/pnr/8_repair.odb
+     - constraints read again on the tree, slew, setup and hold repair
+   * - global_route
+     - build/pnr/9_grt.odb
+     - global route, repair on its parasitics, antenna check
+   * - detail_route
+     - build/pnr/10_drt.odb
+     - detailed route
+   * - eco
+     - build/pnr/11_eco.odb
+     - repair of what is left at extracted parasitics, routed again
+   * - finish
+     - build/pnr/final.odb
+     - fill, final database, DEF and netlist
+   * - gds
+     - build/pnr/final.gds
+     - GDS by KLayout, and a picture of the routed layout
+   * - views
+     - build/views/
+     - LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC
+
+Corners and constraints
+-----------------------
+
+Every stage loads the slow (SS) and fast (FF) corners together. The libraries
+are the ones that setup.tcl names for the slow corner, read a second time with
+the fast corner's files. The SRAM models have a typical view only and serve
+both corners, with the 10% derate of the common constraints. From the tree on,
+every stage reads dmm_flow.sdc with the tree marked as built, so that the port
+budgets count from the mean register clock arrival, and scan_en stays free so
+that hold repair sees the shift paths as well as the functional ones.
+
+Clock trees
+-----------
+
+Both trees start at their own south pins and are built from SLVT buffers
+(BUFx12, with a BUFx16f at each root). The tree builder puts macros on a tree
+of their own, which clocks the SRAMs well ahead of the registers that feed
+them, so the SRAM clock pins are taken off before the tree is built and
+connected again afterwards. The registers beside the banks are all behind
+clock gates, so the nearest free leaf lies 50 to 100 um from each SRAM, and an
+SRAM clock pin is a heavy load. Each SRAM therefore gets two buffers of its own:
+one beside the driver of the nearest free leaf, fed from the net two levels
+above that leaf, and one at the SRAM that drives the clock pin alone.
+
+The builder brings the clock gates in on a tree of their own as well, and
+matches their branches to the free registers only coarsely. The registers
+behind some gates came in 50 to 80 ps early, and each scan hop from such a
+register to a late one missed hold. The stage therefore measures every leaf net
+at the slow corner and puts buffers ahead of the driver of each leaf that is
+early on average by more than half a buffer's delay, one buffer for each 18 ps,
+in two passes.
+
+axi_clk reaches only a few dozen registers, so its tree is far shorter than
+that of clk. Every register read crosses between the two clocks, so the
+shorter tree gets a chain of buffers ahead of its root, at its port, until the
+mean latencies at the slow corner lie within 10 ps. The stage fails if they end
+more than 20 ps apart after legalization. Clock wires are estimated on M5
+(19 ohm/um) rather than with the platform's default for clock nets
+(51 ohm/um), which overstated the tree's delay.
+
+Repair and routing
+------------------
+
+The SRAM clocks still land 35 to 65 ps after the register mean at the slow
+corner (tables 338 and 370 ps against 304 ps at global route), which the hold
+repair pays for at the SRAM data inputs.
+
+Repair after the tree fixes slew and capacitance with 10% margins, then setup
+at the slow corner with a 10 ps margin on top of the 30 ps uncertainty and the
+5% derates, then hold at both corners with a 10 ps margin. Hold repair may use
+the HB delay cells, which the rest of the flow bars with the other weak cells,
+because the SRAM data inputs need about 50 ps of hold each and buffers alone
+would need several times as many cells.
+
+Signals route on M2 to M7 and clocks on M4 to M7, with the global router's
+capacity reduced by 25% on every layer. M8 and M9 carry the power mesh only.
+Timing is repaired again on the global-route parasitics, and only the nets
+that the legalizer moved are routed again. ASAP7's technology LEF has no
+antenna rules, so the antenna check finds nothing to repair. Detailed routing
+runs on eight threads. The ECO stage extracts the routed parasitics, reads
+them for both corners, and repairs and routes again only when setup, hold or
+the router's count is not clean. Fillers go in after routing because they carry
+only the M1 rails.
+
+Views
+-----
+
+The abstract, netlist, SPEF and the functional SDC as read on the routed
+layout come from one session. Each Liberty model is written in a session of
+its own with its corner alone, because with several corners loaded the fast
+model took the slow clock-to-output. The models read the functional SDC
+without set_driving_cell, which would otherwise add the port driver's delay to
+every arc.
+
+Results
+-------
+
+Figures of the first complete run up to global route, from build/pnr/6_dpl.odb
+(58,432 cells). Times are in ps. Latency is the mean over the registers, skew
+the spread between the earliest and the latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Corner
+     - clk latency, skew
+     - axi_clk latency, skew
+     - Setup WNS
+     - Hold WNS
+   * - repair
+     - SS
+     - 294, 54
+     - 310, 7
+     - +10.3
+     - +16.5
+   * - repair
+     - FF
+     - 183, 46
+     - 179, 4
+     - +295
+     - +8.6
+   * - global route
+     - SS
+     - 304, 51
+     - 319, 9
+     - +10.5
+     - +17.4
+   * - global route
+     - FF
+     - 190, 48
+     - 184, 3
+     - +289
+     - +7.0
+
+Global route ended with no overflow (19% of the capacity used, 533,000 um of
+wire). Repair added 12,720 hold buffers and delay cells after the tree and 334
+more at global route, which took the utilization from 59% to 64%.
