@@ -21,6 +21,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $open]} { error "[llength $open] supply pins left open, first [lindex $open 0]" }
 
+# Nets that share a name with an instance (the tree's balance buffers) stop Verilog readers, so
+# they take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 set final [file rootname $::env(DMM_OUTPUT)]
 write_def $final.def
 write_verilog $final.v
