@@ -34,3 +34,8 @@ mutants:
 
 coverage:
 	signoff run signoff/dmm.toml --only coverage --out build/signoff/coverage -j $(NUM_CORES)
+
+# everything from a clean checkout: synthesis to GDS and views, the whole sign-off run and our own scripts
+signoff: backend
+	signoff run signoff/dmm.toml -j $(NUM_CORES)
+	$(MAKE) own_checks own_checks_bad

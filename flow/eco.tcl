@@ -73,4 +73,12 @@ if {$violations != 0} {
 report_clock_tree
 report_slack_summary eco
 write_stage_reports 11_eco
-write_db $::env(DMM_OUTPUT)
+
+# extract_parasitics drops the router's patches from the database in memory, so a database that
+# needed no change is passed on as it was read. After an edit the patches of untouched nets are lost
+# and routing is judged again by sign-off.
+if {$violations == 0} {
+    file copy -force $::env(DMM_INPUT) $::env(DMM_OUTPUT)
+} else {
+    write_db $::env(DMM_OUTPUT)
+}

@@ -11,37 +11,43 @@ ray tables) and arrayed 144 times on the GPU.
 
 ![Placed layout](runs/placement.png)
 
-The picture is the detailed placement of run 003 (queue banks along the north
+The picture is the detailed placement of run 003 (the routed layout is runs/routed.png) (queue banks along the north
 edge, ray tables in the south corners, request pins west and response pins
 east in one band).
 
 ## Targets
 
-The design is **not signed off**: no whole sign-off run has been made yet.
-Each figure names the run that made it. The runs are recorded in runs/ and
-were made on commit 5a2fbaa; the later commits up to this one change only the
-bench, documents and back-end scripts, not the RTL or the constraints.
+The design is **not signed off**. One whole `signoff run` has been made on
+the routed database (run 006): 23 checks pass, and structure, routing, drc,
+lvs, electrical and record fail; each miss stands in signoff/pending with its
+figure. Each figure below names the run that made it (records in runs/). The
+RTL and constraints of every run are those of commit 5a2fbaa; later commits
+change the bench, documents and back-end scripts.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement | 1.0 ns, WNS no worse than -50 ps | +34.1 ps, TNS 0 | run 003 |
-| Setup at SS after the tree and repair | 1.0 ns | +10.3 ps, TNS 0 | run 004 |
-| Hold at FF after repair | 0 | +8.6 ps (+7.0 ps at global route) | run 004 |
+| Setup at SS, func (sign-off, extracted) | 1.0 ns, slack not negative | +18.2 ps (TT +217 ps, FF +300 ps) | run 006 |
+| Hold, func and shift (sign-off) | not negative, FF included | +2.3 ps at FF, +23.2 ps at SS | run 006 |
+| Setup at SS after placement | WNS no worse than -50 ps | +34.1 ps, TNS 0 | run 003 |
 | Insertion delay, clk | at most 350 ps (target 250) | 299 to 353 ps with 5% derate: **missed by 3 ps** | run 004 |
 | Insertion delay, axi_clk | at most 350 ps | 328 to 337 ps | run 004 |
-| Skew, clk and axi_clk | at most 80 ps | 54.1 ps and 9.6 ps | run 004 |
+| Skew | at most 80 ps | clk 54.1 ps, axi_clk 9.6 ps (sign-off: 56.6 ps) | runs 004, 006 |
 | Roots balanced | within 20 ps | 16.2 ps | run 004 |
-| Global-route overflow | none | none | run 004 |
-| Sustained expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | `make bench`, run workload |
-| Narrow footprint (P = 10.8) | reported against P/7 = 1.546 | 1.545 | `make bench`, run narrow |
-| Cells | about 51,000 (ceiling 102,000) | 59,497 at synthesis with LANES = 2; about 72,000 after 12,720 hold buffers | runs 001, 004 |
-| Utilization, aspect | 56%, 1.4:1 | 55.9% at the floorplan, 1.400 (205.63 x 146.88 um core, die 209.95 x 151.20 um) | run 003 |
+| Static IR drop | 3% per rail | 1.23% (8.6 mV) | run 006 |
+| Power on the workload (TT) | | 69.8 mW, SRAMs 45.5 mW | run 006 |
+| Routing, DRC, LVS | clean | router 0 violations, but the routed database lost its patches (33,000 markers at sign-off) | runs 005, 006 |
+| Sustained expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | run 006 (goals pass) |
+| Narrow footprint (P = 10.8) | reported against P/7 = 1.546 | 1.545 | run 006 |
+| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis (55,304 logic), 74,112 placed | runs 001, 006 |
+| Utilization, aspect | 56%, 1.4:1 | 55.9% at the floorplan (63.8% routed), 1.400; core 205.63 x 146.88 um, die 209.95 x 151.20 um | runs 003, 006 |
 | SLVT share | at most 35% | 8.6% | run 003 |
 | Scan | eight chains | 8 chains of 1,366 to 1,367 flops, one lockup latch; the shift simulation passes | run 003, `make own_scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make mutants` |
-| Coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
-| Static IR drop | 3% per rail | not run yet | |
-| Detailed routing, DRC, LVS, antennas | clean | not finished | |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | run 006 |
+| Coverage | 90% of lines and branches | 100% and 100% | run 006 |
+
+There is one level (dmm, flat), so flat timing is the sign-off run itself.
+Figures that touch the SRAMs rest on their typical-only timing views and on
+the specified SRAM power, so they are estimates.
 
 ## Status
 
@@ -52,11 +58,10 @@ detailed placement with placed timing at SS within 5% of the period; CI (a
 fresh clone passes `make ci`: 9 passed, 0 failed, in about 31 minutes on four
 threads, most of it timing-driven global placement).
 
-Open: detailed routing, ECO, fill, GDS and the hand-off views; a whole
-`signoff run` in both modes at SS, TT and FF with its misses in
-signoff/pending; the clk insertion delay (353 ps against 350 ps); the number
-of hold buffers; RTL freeze. There is one level (dmm, flat), so flat timing
-is the sign-off run itself.
+Open: a clean routed database (the patches lost at the ECO stage, see run
+006), the structure allow list, input buffers on 25 request pins, the record
+file, the clk insertion delay (353 ps against 350 ps), the 12,720 hold
+buffers, the hand-off views checked against sign-off timing, and RTL freeze.
 
 Known weaknesses: for the design review's own ray from o_h = 1e6 the error
 term returns a superset of the leaves of the same ray started at the shell
@@ -104,6 +109,8 @@ test) and `signoff run --early` on the placed database. Other targets:
 | make synth | synthesis |
 | make place_report | floorplan to detailed placement, SS timing and the picture |
 | make check_floorplan | floorplan and scan targets on the placed database |
+| make backend | clock trees, repair, routing, ECO, fill, GDS and views |
+| make signoff | backend, the whole sign-off run and our own scripts |
 | make coverage | line and branch coverage of the bench |
 | make own_checks | the project's own sign-off scripts on the final database |
 | make own_checks_bad | each own check shown failing on a perturbed copy |
