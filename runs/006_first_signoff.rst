@@ -57,3 +57,14 @@ The failures and their causes, each listed in signoff/pending:
   need an allow list with their reasons.
 - electrical: 25 request inputs meet logic with no input buffer.
 - record: runs/signoff.csv is not written yet; it needs a run with --record.
+
+Check after the ECO fix
+-----------------------
+
+With eco.tcl passing the unchanged routed database on as read, the finish
+and GDS stages were run again and `signoff run --only routing,lvs,drc` judged
+the new final database. Routing, LVS and DRC then passed on every item (DRC
+on 68 of the 336 windows, as the whole run does); the only failures were the
+three pending rows that no longer had anything under them, and they were
+removed. The other checks of the whole run were not repeated on this
+database, which differs from the judged one only by the router's patches.

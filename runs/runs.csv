@@ -5,3 +5,4 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 004-tree-and-global-route,5a2fbaa,global route,10.5,0,7.0,0,,19248,"clk insertion 299-353 ps with derate (limit 350), skew 54 ps; 12,720 hold buffers"
 005-route-to-gds,5a2fbaa,GDS,18.2,0,3.5,0,0,,"detailed route converged to 0 violations in 31 min on 14 threads; ECO found nothing to fix"
 006-first-signoff,3bdc6ff,whole sign-off,18.2,0,2.3,0,"routing 33,000 markers after patch loss",10473,"23 checks pass; structure, routing, drc, lvs, electrical, record fail"
+007-route-check,baf7406,routing DRC LVS,,,,0,0,,"routing, lvs and drc pass after the ECO stage keeps the router patches"
