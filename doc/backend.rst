@@ -56,11 +56,18 @@ Both trees start at their own south pins and are built from SLVT buffers
 (BUFx12, with a BUFx16f at each root). The tree builder puts macros on a tree
 of their own, which clocks the SRAMs well ahead of the registers that feed
 them, so the SRAM clock pins are taken off before the tree is built and
-connected again afterwards. The registers beside the banks are all behind
-clock gates, so the nearest free leaf lies 50 to 100 um from each SRAM, and an
-SRAM clock pin is a heavy load. Each SRAM therefore gets two buffers of its own:
-one beside the driver of the nearest free leaf, fed from the net two levels
-above that leaf, and one at the SRAM that drives the clock pin alone.
+connected again afterwards, once the register tree is balanced. The registers
+beside the banks are all behind clock gates, so the nearest free leaf lies 50
+to 100 um from each SRAM, and an SRAM clock pin is a heavy load (25 fF). Each
+SRAM gets a chain of three buffers of its own: one beside the driver of its tap
+on the register tree, so that the tap net carries only a short stub and the
+registers below it keep their timing, one halfway to the SRAM, and one at the
+SRAM that drives the clock pin alone. The tap starts two levels above the
+nearest free leaf and moves up the tree, one buffer at a time, until the
+SRAM's clock arrives no later than 30 ps (plus 8 ps of tolerance) ahead of the
+registers' mean at the slow corner. An SRAM clocked ahead of the registers
+that feed it needs fewer hold cells on its data inputs, and its read data
+leaves earlier.
 
 The builder brings the clock gates in on a tree of their own as well, and
 matches their branches to the free registers only coarsely. The registers
@@ -69,6 +76,13 @@ register to a late one missed hold. The stage therefore measures every leaf net
 at the slow corner and puts buffers ahead of the driver of each leaf that is
 early on average by more than half a buffer's delay, one buffer for each 18 ps,
 in two passes.
+
+The builder pads the gates' branches with delay buffers, and overshoots: a few
+gated branches came in 20 to 40 ps after the mean, and they alone set the
+insertion delay. Before the leaves are balanced, each delay buffer whose
+registers are late on average by more than 12 ps is taken out and its loads
+moved to its input net, in up to three passes; within a pass, a buffer below
+one that went waits for the next look.
 
 axi_clk reaches only a few dozen registers, so its tree is far shorter than
 that of clk. Every register read crosses between the two clocks, so the
@@ -80,10 +94,6 @@ more than 20 ps apart after legalization. Clock wires are estimated on M5
 
 Repair and routing
 ------------------
-
-The SRAM clocks still land 35 to 65 ps after the register mean at the slow
-corner (tables 338 and 370 ps against 304 ps at global route), which the hold
-repair pays for at the SRAM data inputs.
 
 Repair after the tree fixes slew and capacitance with 10% margins, then setup
 at the slow corner with a 10 ps margin on top of the 30 ps uncertainty and the

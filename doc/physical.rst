@@ -224,7 +224,7 @@ Flow
      - chains, lockup latches, check_setup
    * - detail_place
      - build/pnr/6_dpl.odb
-     - tie fanout, repair_design, legal placement
+     - tie fanout, a buffer at every data port, repair_design, legal placement
    * - place_report
      - build/pnr/reports/
      - slow-corner timing with placement parasitics, area, picture

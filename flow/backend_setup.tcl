@@ -27,6 +27,9 @@ set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(buffers) {BUFx12_ASAP7_75t_SL}
 set cts(balance_buffer) BUFx2_ASAP7_75t_L
 set cts(sram_buffer) BUFx12_ASAP7_75t_SL
+set cts(sram_lead) 30.0
+set cts(sram_tolerance) 8.0
+set cts(late_margin) 12.0
 set cts(leaf_step) 18.0
 set cts(root_step) 19.0
 set cts(balance_tolerance) 10.0

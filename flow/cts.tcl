@@ -61,55 +61,6 @@ proc driver_location {net} {
     return {}
 }
 
-# SRAM clock pins. The registers beside the banks are all behind clock gates, so the nearest free
-# leaf is 50 to 100 um away, and an SRAM clock pin is a heavy load. Hung on that leaf directly, an
-# SRAM came 130 ps late, and with one buffer beside the leaf 120 ps late, almost all of it in the
-# long wire into the pin. Each SRAM gets two buffers: one beside the leaf's driver, fed two levels
-# above the leaf so that the two stages take the place of the two that they bypass, and one at the
-# SRAM that drives the pin alone.
-proc input_net {net} {
-    foreach term [$net getITerms] {
-        if {[[$term getMTerm] getIoType] ne "OUTPUT"} continue
-        set input [[$term getInst] findITerm A]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [$input getNet] }
-    }
-    return $net
-}
-
-proc sram_buffer {name input location} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cts(sram_buffer)] $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
-set sram_index 0
-foreach {term root} $sram_clocks {
-    set best ""
-    set best_distance inf
-    lassign [$term getAvgXY] found x y
-    foreach leaf [lindex [clock_fanout [$block findNet $root]] 2] {
-        set leaf_driver [driver_location $leaf]
-        if {![llength $leaf_driver] || ![lindex $leaf_driver 0]} continue
-        set distance [expr {abs([lindex $leaf_driver 1] - $x) + abs([lindex $leaf_driver 2] - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set source [input_net [input_net $best]]
-    set line [sram_buffer sram_clock_line_$sram_index $source [lrange [driver_location $best] 1 2]]
-    $term connect [sram_buffer sram_clock_$sram_index $line [list $x $y]]
-    puts [format "sram %s clock from %s, %.1f um from the leaf driver" [[$term getInst] getName] \
-        [$source getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    incr sram_index
-}
-
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -191,6 +142,75 @@ proc driver_input {net} {
     return ""
 }
 
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] eq "OUTPUT"} { return [$term getInst] }
+    }
+    return ""
+}
+
+# The tree builder pads the clock gates' branches with delay buffers, and overshoots: some gated
+# branches came in 20 to 40 ps after the mean, and they alone set the insertion delay. A delay
+# buffer whose registers are late on average by more than a margin goes, its loads moving to its
+# input net. Within a pass, a buffer below one that went is left for the next look.
+proc registers_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set next [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lassign [clock_fanout $next] registers gates leaves
+        lappend found {*}$registers
+        foreach gate $gates { lappend pending [[$gate findITerm GCLK] getNet] }
+    }
+    return $found
+}
+
+proc remove_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach term [$output getITerms] {
+        if {[[$term getMTerm] getIoType] eq "INPUT"} { lappend loads $term }
+    }
+    odb::dbInst_destroy $inst
+    foreach term $loads {
+        $term disconnect
+        $term connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+set delay_buffers_removed 0
+foreach pass {1 2 3} {
+    set latencies [slow_latencies clk]
+    set target [mean_of $latencies [dict keys $latencies]]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set below [registers_below [[$inst findITerm Y] getNet]]
+        set mean [mean_of $latencies $below]
+        if {$mean eq "" || $mean - $target <= $cts(late_margin)} continue
+        lappend candidates [list $inst [llength $below] $below]
+    }
+    set moved {}
+    set removed 0
+    foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+        lassign $candidate inst count below
+        set overlap 0
+        foreach pin $below { if {[dict exists $moved $pin]} { set overlap 1; break } }
+        if {$overlap} continue
+        foreach pin $below { dict set moved $pin 1 }
+        remove_buffer $inst
+        incr removed
+    }
+    puts "late branches pass $pass: $removed delay buffers removed"
+    incr delay_buffers_removed $removed
+    if {!$removed} break
+    estimate_parasitics -placement
+}
+report_clock_tree
+
 set dbu [$block getDbUnitsPerMicron]
 set leaf_buffers 0
 foreach pass {1 2} {
@@ -218,6 +238,121 @@ foreach pass {1 2} {
     if {!$inserted} break
     estimate_parasitics -placement
 }
+report_clock_tree
+
+# SRAM clock pins. The registers beside the banks are all behind clock gates, so the nearest free
+# leaf is 50 to 100 um away, and an SRAM clock pin is a heavy load (25 fF). Tapped two levels above
+# the nearest leaf, with one buffer beside the leaf's driver and one at the SRAM, the SRAMs came 50
+# to 90 ps after the registers' mean, and their inputs, which need 50 ps of hold, took several hold
+# buffers each. Each SRAM now gets a chain of three buffers: one beside the driver of its tap, so
+# that the tap net carries one short stub and the register tree below it keeps its timing, one
+# halfway to the SRAM and one at the SRAM that drives the pin alone. The tap then moves up the tree
+# until the SRAM's clock comes a little ahead of the registers' mean.
+proc buffer_input_net {net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return "" }
+    set input [[$driver findITerm A] getNet]
+    return [expr {$input eq "NULL" ? "" : $input}]
+}
+
+proc sram_buffer {name input location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cts(sram_buffer)] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# the tap's driver, or the port's pin for the root net
+proc tap_location {net} {
+    set driver [driver_location $net]
+    if {[llength $driver] && [lindex $driver 0]} { return [lrange $driver 1 2] }
+    foreach term [$net getBTerms] {
+        lassign [$term getFirstPinLocation] found x y
+        if {$found} { return [list $x $y] }
+    }
+    error "clock net [$net getName] has no driver location"
+}
+
+proc place_sram_chain {tap first middle term} {
+    lassign [tap_location $tap] x0 y0
+    lassign [$term getAvgXY] found x1 y1
+    $first setLocation $x0 $y0
+    $middle setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# late arrival (derated) at the register clock pins of a clock, SRAMs left out
+proc register_arrival_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set srams {}
+set sram_index 0
+foreach {term root} $sram_clocks {
+    set best ""
+    set best_distance inf
+    lassign [$term getAvgXY] found x y
+    foreach leaf [lindex [clock_fanout [$block findNet $root]] 2] {
+        set leaf_driver [driver_location $leaf]
+        if {![llength $leaf_driver] || ![lindex $leaf_driver 0]} continue
+        set distance [expr {abs([lindex $leaf_driver 1] - $x) + abs([lindex $leaf_driver 2] - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set tap $best
+    foreach level {1 2} {
+        set up [buffer_input_net $tap]
+        if {$up ne ""} { set tap $up }
+    }
+    set first [sram_buffer sram_clock_tap_$sram_index $tap {0 0}]
+    set middle [sram_buffer sram_clock_line_$sram_index [[$first findITerm Y] getNet] {0 0}]
+    set last [sram_buffer sram_clock_$sram_index [[$middle findITerm Y] getNet] [list $x $y]]
+    $term connect [[$last findITerm Y] getNet]
+    place_sram_chain $tap $first $middle $term
+    lappend srams [list $term $first $middle $tap]
+    incr sram_index
+}
+
+foreach pass {1 2 3 4 5 6} {
+    estimate_parasitics -placement
+    set target [expr {[register_arrival_mean clk] - $cts(sram_lead)}]
+    set moved 0
+    set next {}
+    foreach entry $srams {
+        lassign $entry term first middle tap
+        set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        puts [format "sram pass %d: %s %.1f ps from %s (target %.1f ps)" $pass $name $arrival [$tap getName] $target]
+        if {$arrival > $target + $cts(sram_tolerance)} {
+            set up [buffer_input_net $tap]
+            if {$up ne ""} {
+                set tap $up
+                [$first findITerm A] disconnect
+                [$first findITerm A] connect $tap
+                place_sram_chain $tap $first $middle $term
+                incr moved
+            }
+        }
+        lappend next [list $term $first $middle $tap]
+    }
+    set srams $next
+    if {!$moved} break
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_tree
 
 # Every register read crosses between the two domains, so the roots must match as well. The earlier

@@ -6,6 +6,9 @@ read_constraints $root/constraints/dmm_flow.sdc
 # Synthesis leaves one tie cell for each constant, so each load gets its own before repair.
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+# Every data port gets a buffer of its own beside its pin, so that the block's port load and drive do
+# not depend on the logic behind them. The clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 

@@ -5,7 +5,8 @@ OWN_THREADS ?= 2
 
 OWN_DATABASE ?= $(OWN_ROOT)/build/pnr/final.odb
 OWN_FLOORPLAN ?= $(OWN_ROOT)/build/pnr/1_floorplan.odb
-OWN_SPEF ?= $(wildcard $(OWN_ROOT)/build/pnr/final.spef)
+# the routed parasitics that the views stage extracts from the final database
+OWN_SPEF ?= $(wildcard $(OWN_ROOT)/build/views/dmm_top.spef)
 OWN_BUILD := $(OWN_ROOT)/build/own
 OWN_TCL = env DMM_THREADS=$(OWN_THREADS) openroad -no_init -exit -threads $(OWN_THREADS)
 
@@ -41,7 +42,7 @@ own_checks:
 
 # Each check must fail on a faulty copy of its input, and on the item that the fault breaks.
 OWN_FAULTS := scan_shift:crossed_input:chain_0 four_state:bvalid_reset:s_axi_bvalid \
-    check_clocks:late_axi_clk:root_balance check_outline:short_core:utilization \
+    check_clocks:late_axi_clk:root_balance check_clocks:late_sram:clk_sram_insertion check_outline:short_core:utilization \
     check_vt_share:all_slvt:slvt_share check_pin_bands:resp_pin_up:band_match
 
 own_checks_bad:

@@ -17,6 +17,26 @@ if {[info exists env(DMM_FAULT)] && $env(DMM_FAULT) eq "late_axi_clk"} {
     }
 }
 
+# For the second bad-input run, twenty buffers go ahead of one SRAM's clock pin.
+if {[info exists env(DMM_FAULT)] && $env(DMM_FAULT) eq "late_sram"} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { set sram $inst; break }
+    }
+    set term [$sram findITerm clk]
+    for {set i 0} {$i < 20} {incr i} {
+        set net [$term getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] sram_late_$i]
+        set branch [odb::dbNet_create $block sram_late_$i]
+        $term disconnect
+        $term connect $branch
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation {*}[lrange [$term getAvgXY] 1 2]
+        $buffer setPlacementStatus PLACED
+    }
+}
+
 # The clock tree is estimated on M5, as the flow builds it.
 read_sdc $root/constraints/dmm_flow.sdc
 set_propagated_clock [all_clocks]
@@ -59,6 +79,27 @@ foreach clock {clk axi_clk} {
         [format "min %.1f mean %.1f max %.1f ps over %d registers (limit %.0f ps)" $least $mean($clock) $most $count $insertion_limit]
     verdict ${clock}_skew [expr {$most - $least <= $skew_limit}] \
         [format "%.1f ps (limit %.0f ps)" [expr {$most - $least}] $skew_limit]
+}
+
+# The SRAM clock pins hang on the clk register tree, a little ahead of the registers; the insertion
+# limit holds for them too.
+set macro_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend macro_arrivals inf
+    } else {
+        lappend macro_arrivals $arrival
+    }
+}
+if {[llength $macro_arrivals]} {
+    set most [tcl::mathfunc::max {*}$macro_arrivals]
+    verdict clk_sram_insertion [expr {$most <= $insertion_limit}] \
+        [format "min %.1f max %.1f ps over %d SRAM clock pins (limit %.0f ps)" \
+             [tcl::mathfunc::min {*}$macro_arrivals] $most [llength $macro_arrivals] $insertion_limit]
+} else {
+    verdict clk_sram_insertion 0 "no SRAM clock pin is timed on clk"
 }
 
 if {$mean(clk) ne "" && $mean(axi_clk) ne ""} {
