@@ -713,3 +713,32 @@ includes the unit's reset so that a reset reaches each register behind it.
    * - compaction
      - 16 ring slots per set (20 bits each), 8 beat slots
      - record written to that slot
+
+RTL freeze
+----------
+
+The RTL is frozen. Its files have not changed since the first full RTL at
+LANES = 2, and the first whole sign-off pass (the runs from trial synthesis to
+the whole sign-off run, recorded in runs/) called for no RTL change: every
+miss it found lay in the flow, the constraints or the sign-off configuration.
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message and in runs/.
+
+The frozen RTL gives these figures (synthesis of run 003, repeated unchanged
+by every later run; the outline is drawn by the flow's floorplan stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after synthesis
+     - 59,487 cells, 8,166 um2 by cell footprint (7,975 um2 by Liberty area)
+   * - macros (eight fakeram_256x64, two fakeram7_64x256)
+     - 8,730 um2
+   * - core area at 56% utilization
+     - (8,166 + 8,730) / 0.56 = 30,171 um2
+   * - core, aspect 1.4:1
+     - 205.63 x 146.88 um (30,203 um2, 544 rows), aspect 1.400
+   * - die, with 2.16 um for the pins on each side
+     - 209.95 x 151.20 um (31,744 um2)

@@ -28,10 +28,11 @@ flow_group() {
     step early signoff run signoff/dmm.toml --early build/pnr/6_dpl.odb --out build/signoff/early
 }
 
-# model, unit benches and the sign-off bench and mutants
+# model, unit benches and the sign-off bench, coverage (from RTL freeze on) and mutants
 test_group() {
     step model make model
     step unit make unit
+    step coverage make coverage NUM_CORES=4
     step bench make bench NUM_CORES=4 &&
     step mutants make mutants NUM_CORES=4
 }
@@ -42,7 +43,7 @@ test_group > "$logs/test_group.txt" 2>&1
 wait $flow_pid
 
 cat "$logs/test_group.txt" "$logs/flow_group.txt"
-planned="synth place check_floorplan check_floorplan_bad early model unit bench mutants"
+planned="synth place check_floorplan check_floorplan_bad early model unit coverage bench mutants"
 passed=$(grep -c "^pass " "$logs/steps.txt")
 ran=$(grep -c "" "$logs/steps.txt")
 failed=$(( $(echo $planned | wc -w) - passed ))

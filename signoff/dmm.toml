@@ -69,3 +69,20 @@ reason = "only slots 0 and 4 can carry a coarse record, so the kind's low bit is
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register port answers only OKAY (0) or SLVERR (2), so the low bit of each response code is zero (Interface, Ports)"
+
+# The outline, fixed at RTL freeze: 56% utilization of the synthesized cell and macro area at an
+# aspect of 1.4:1 (Killarney-DMM specification, RTL freeze).
+[[goal]]
+figure = "die_width_um"
+min = 209.95
+max = 209.96
+
+[[goal]]
+figure = "die_height_um"
+min = 151.19
+max = 151.21
+
+[[goal]]
+figure = "core_area_um2"
+min = 30200
+max = 30210
