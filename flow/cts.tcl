@@ -356,30 +356,51 @@ estimate_parasitics -placement
 report_clock_tree
 
 # Every register read crosses between the two domains, so the roots must match as well. The earlier
-# tree gets a chain of buffers ahead of its root, at its port. The count comes from the difference in
-# steps, and a second look adds what is left.
+# tree gets a chain of buffers ahead of its root, at its port, one for each step of difference. The
+# legalizer spreads the stacked buffers, which added 20 to 30 ps after the last look, so the chain is
+# legalized before each look, and a look that finds the padded tree late takes buffers out again.
 proc mean_latency {clock} {
     lindex [dict get [clock_latencies] $clock slow] 1
 }
 
+proc balance_chain {clock} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${clock}_balance_* [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
 set inserted 0
-foreach pass {1 2 3} {
+set removed 0
+foreach pass {1 2 3 4} {
     set difference [expr {[mean_latency clk] - [mean_latency axi_clk]}]
+    puts [format "root balance pass %d: clk mean %+.1f ps from axi_clk's" $pass $difference]
     if {abs($difference) <= $cts(balance_tolerance)} break
     set early [expr {$difference > 0 ? "axi_clk" : "clk"}]
-    set port [$block findBTerm $early]
-    lassign [$port getFirstPinLocation] found x y
+    set late [expr {$difference > 0 ? "clk" : "axi_clk"}]
     set count [expr {max(1, int(floor(abs($difference) / $cts(root_step) + 0.5)))}]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -net [[$port getNet] getName] -buffer_cell $cts(balance_buffer) \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] -buffer_name ${early}_balance_$inserted
-        incr inserted
+    set chain [balance_chain $late]
+    if {[llength $chain]} {
+        foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+            remove_buffer $inst
+            incr removed
+        }
+    } else {
+        set port [$block findBTerm $early]
+        lassign [$port getFirstPinLocation] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -net [[$port getNet] getName] -buffer_cell $cts(balance_buffer) \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] -buffer_name ${early}_balance_$inserted
+            incr inserted
+        }
     }
+    detailed_placement
     estimate_parasitics -placement
 }
 set difference [expr {[mean_latency clk] - [mean_latency axi_clk]}]
 global_connect
-puts [format "root balance: %d buffers, roots %.1f ps apart" $inserted $difference]
+puts [format "root balance: %d buffers in, %d out, roots %.1f ps apart" $inserted $removed $difference]
 if {abs($difference) > $cts(root_tolerance)} { error "the roots are [format %.1f $difference] ps apart" }
 
 detailed_placement
