@@ -38,7 +38,7 @@ $(PNR)/10_drt.odb: $(FLOW)/detail_route.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 eco: $(PNR)/11_eco.odb
-$(PNR)/11_eco.odb: $(FLOW)/eco.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/10_drt.odb
+$(PNR)/11_eco.odb: $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/10_drt.odb
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 # fill, the final database, its DEF and netlist
