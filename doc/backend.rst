@@ -107,9 +107,13 @@ capacity reduced by 25% on every layer. M8 and M9 carry the power mesh only.
 Timing is repaired again on the global-route parasitics, and only the nets
 that the legalizer moved are routed again. ASAP7's technology LEF has no
 antenna rules, so the antenna check finds nothing to repair. Detailed routing
-runs on eight threads. The ECO stage extracts the routed parasitics, reads
-them for both corners, and repairs and routes again only when setup, hold or
-the router's count is not clean. Fillers go in after routing because they carry
+runs on eight threads. The ECO stage reads the routed parasitics for both
+corners, and repairs and routes again only when setup, hold or the router's
+count is not clean. The extraction runs in a session of its own, because
+extract_parasitics drops the router's patches from the database in memory and
+a detailed route after it stopped on broken connections. The ECO repairs hold
+with a 3 ps margin, since its parasitics agree with sign-off's within a
+picosecond, and it pads each new cell by a site on either side. Fillers go in after routing because they carry
 only the M1 rails.
 
 Views

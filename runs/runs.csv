@@ -6,3 +6,5 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 005-route-to-gds,5a2fbaa,GDS,18.2,0,3.5,0,0,,"detailed route converged to 0 violations in 31 min on 14 threads; ECO found nothing to fix"
 006-first-signoff,3bdc6ff,whole sign-off,18.2,0,2.3,0,"routing 33,000 markers after patch loss",10473,"23 checks pass; structure, routing, drc, lvs, electrical, record fail"
 007-route-check,baf7406,routing DRC LVS,,,,0,0,,"routing, lvs and drc pass after the ECO stage keeps the router patches"
+008-clock-tree-rework,43bc700,global route,9.8,0,9.9,0,,19075,"port buffers; 8 delay buffers trimmed, SRAM clock chains, roots balanced after legalization; clk 276-309 ps at the tree, skew 32.5; 10,003 hold buffers"
+009-route-and-eco,d84bb2f,GDS,13.1,0,4.3,0,0,,"detailed route 0 violations in 52 min on 8 threads; ECO: 1 hold buffer on scan_in[7] after two failed tries (patch loss, DRT-1231)"
