@@ -17,7 +17,11 @@ its reason) had passed alone before this run. The rows were removed, and with
 them the project's row for the clk insertion delay, which the clock check now
 passes. Run 011 repeated the whole run without --record.
 
-RUN011
+Run 011 took 23 minutes on twelve jobs and ended::
+
+    SIGNOFF PASS dmm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 010's (record: 23 of 23 items within their bands).
 
 .. list-table::
    :header-rows: 1

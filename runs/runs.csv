@@ -8,3 +8,5 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 007-route-check,baf7406,routing DRC LVS,,,,0,0,,"routing, lvs and drc pass after the ECO stage keeps the router patches"
 008-clock-tree-rework,43bc700,global route,9.8,0,9.9,0,,19075,"port buffers; 8 delay buffers trimmed, SRAM clock chains, roots balanced after legalization; clk 276-309 ps at the tree, skew 32.5; 10,003 hold buffers"
 009-route-and-eco,d84bb2f,GDS,13.1,0,4.3,0,0,,"detailed route 0 violations in 52 min on 8 threads; ECO: 1 hold buffer on scan_in[7] after two failed tries (patch loss, DRT-1231)"
+010-signoff-record,d84bb2f,whole sign-off,22.5,0,0.5,0,0,10274,"27 checks pass; electrical and record fail only on stale pending rows; runs/signoff.csv written"
+011-signoff,0d5ccd6,whole sign-off,22.5,0,0.5,0,0,10274,"SIGNOFF PASS, 29 checks pass, both modes at SS, TT and FF"

@@ -11,62 +11,82 @@ ray tables) and arrayed 144 times on the GPU.
 
 ![Placed layout](runs/placement.png)
 
-The picture is the detailed placement of run 003 (the routed layout is runs/routed.png) (queue banks along the north
+The picture is the detailed placement of run 003: queue banks along the north
 edge, ray tables in the south corners, request pins west and response pins
-east in one band).
+east in one band. The routed layout of run 009 is runs/routed.png.
 
 ## Targets
 
-The design is **not signed off**. One whole `signoff run` has been made on
-the routed database (run 006): 23 checks pass, and structure, routing, drc,
-lvs, electrical and record fail. Routing, DRC and LVS were cleared by a fix
-to the ECO stage and pass on the rebuilt database (run 007 in runs/runs.csv);
-the other misses stand in signoff/pending with their figures. Each figure below names the run that made it (records in runs/). The
-RTL and constraints of every run are those of commit 5a2fbaa; later commits
-change the bench, documents and back-end scripts.
+The design is **not signed off** yet, although the whole sign-off run now
+passes. RTL freeze is declared (see below). The figures come from the RTL,
+constraints and flow of commit d84bb2f: the routed database of run 009 and
+the whole `signoff run` of runs 010 and 011 (records in runs/). Run 011 ended
+SIGNOFF PASS in both modes at SS, TT and FF, and the project's own scripts
+pass on the same database (`make own_checks`, and `make own_checks_bad` shows
+each failing on a perturbed copy). Two things stand between this and sign-off:
+`make signoff` has not been run end to end from a clean checkout (its stages
+were built from committed files, each again only when its inputs changed, and
+CI rebuilt synthesis and placement from a fresh clone), and the Liberty models
+have not been compared with sign-off timing. signoff/pending is empty.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, func (sign-off, extracted) | 1.0 ns, slack not negative | +18.2 ps (TT +217 ps, FF +300 ps) | run 006 |
-| Hold, func and shift (sign-off) | not negative, FF included | +2.3 ps at FF, +23.2 ps at SS | run 006 |
+| Setup at SS, func (sign-off, extracted) | 1.0 ns, slack not negative | +22.5 ps (TT +209 ps, FF +289 ps) | run 010 |
+| Hold, func and shift (sign-off) | not negative, FF included | +0.5 ps at FF, +13.1 ps at TT, +17.9 ps at SS | run 010 |
 | Setup at SS after placement | WNS no worse than -50 ps | +34.1 ps, TNS 0 | run 003 |
-| Insertion delay, clk | at most 350 ps (target 250) | 299 to 353 ps with 5% derate: **missed by 3 ps** | run 004 |
-| Insertion delay, axi_clk | at most 350 ps | 328 to 337 ps | run 004 |
-| Skew | at most 80 ps | clk 54.1 ps, axi_clk 9.6 ps (sign-off: 56.6 ps) | runs 004, 006 |
-| Roots balanced | within 20 ps | 16.2 ps | run 004 |
-| Static IR drop | 3% per rail | 1.23% (8.6 mV) | run 006 |
-| Power on the workload (TT) | | 69.8 mW, SRAMs 45.5 mW | run 006 |
-| Routing, DRC, LVS | clean | pass (DRC on 68 of 336 windows) after the ECO stage kept the router's patches | runs 006, 007 |
-| Sustained expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | run 006 (goals pass) |
-| Narrow footprint (P = 10.8) | reported against P/7 = 1.546 | 1.545 | run 006 |
-| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis (55,304 logic), 74,112 placed | runs 001, 006 |
-| Utilization, aspect | 56%, 1.4:1 | 55.9% at the floorplan (63.8% routed), 1.400; core 205.63 x 146.88 um, die 209.95 x 151.20 um | runs 003, 006 |
-| SLVT share | at most 35% | 8.6% | run 003 |
-| Scan | eight chains | 8 chains of 1,366 to 1,367 flops, one lockup latch; the shift simulation passes | run 003, `make own_scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | run 006 |
-| Coverage | 90% of lines and branches | 100% and 100% | run 006 |
+| Insertion delay, clk (5% derate, routed) | at most 350 ps (target 250) | 274.5 to 311.7 ps, mean 292.6 ps; SRAM clock pins 250.8 to 284.3 ps | run 009, `make own_checks` |
+| Insertion delay, axi_clk | at most 350 ps | 306.9 to 316.3 ps | run 009, `make own_checks` |
+| Skew | at most 80 ps | clk 37.2 ps, axi_clk 9.4 ps (sign-off: 34.6 ps) | runs 009, 010 |
+| Roots balanced | within 20 ps | 19.9 ps (clk mean below axi_clk's) | run 009, `make own_checks` |
+| Static IR drop | 3% per rail | 1.23% (8.6 mV) | run 010 |
+| Power on the workload (TT) | | 69.7 mW, SRAMs 45.5 mW | run 010 |
+| Routing, DRC, LVS | clean | router 0 violations; routing, drc and lvs pass | runs 009, 010 |
+| Sustained expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | run 010 (goals pass) |
+| Narrow footprint (P = 10.8) | reported against P/7 = 1.546 | 1.545 | run 010 |
+| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis (55,304 logic), 71,730 placed | runs 001, 010 |
+| Utilization, aspect | 56%, 1.4:1 | 55.9% at the floorplan (63.2% routed), 1.400; core 205.63 x 146.88 um, die 209.95 x 151.20 um | runs 003, 010 |
+| SLVT share | at most 35% | 9.65% | run 009, `make own_checks` |
+| Scan | eight chains | 8 chains of 1,366 to 1,367 flops, one lockup latch; the shift simulation passes through every chain | run 009, `make own_checks` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | run 010 |
+| Coverage | 90% of lines and branches | 100% and 100% | run 010 |
+| Liberty models against sign-off timing | within 10 ps | not compared yet | |
 
 There is one level (dmm, flat), so flat timing is the sign-off run itself.
 Figures that touch the SRAMs rest on their typical-only timing views and on
 the specified SRAM power, so they are estimates.
 
+## RTL freeze
+
+The RTL is frozen: its files have not changed since the first full RTL, and
+the first whole sign-off pass called for no RTL change. From here on an RTL
+change needs a reason from a report, a review or a failing test. The frozen
+RTL synthesizes to 59,487 cells, 8,166 um2 of standard cells by footprint
+(7,975 um2 by Liberty area), beside 8,730 um2 of macros. At 56% utilization and
+an aspect of 1.4:1 the core is 205.63 x 146.88 um (30,203 um2) and the die
+209.95 x 151.20 um (31,744 um2). The specification gives the derivation
+(Killarney-DMM specification, RTL freeze), and signoff/dmm.toml holds the die
+width, height and core area to these figures as goals. Coverage runs in CI from
+freeze on.
+
 ## Status
 
 Closed: the specification, interface, review table and bit-exact reference
-model; the full RTL at LANES = 2; the self-checking testbench (twelve runs,
-all passing) with the workload figure; constraints by mode; the flow through
-detailed placement with placed timing at SS within 5% of the period; CI (a
-fresh clone passes `make ci`: 9 passed, 0 failed, in about 31 minutes on four
-threads, most of it timing-driven global placement).
+model; the full RTL at LANES = 2, now frozen; the self-checking testbench
+(twelve runs, all passing) with the workload figure; constraints by mode; the
+flow from synthesis to GDS with its own stages, each saving a database; the
+project's own sign-off scripts, each run by `make signoff` and each shown
+failing on a bad input; CI (a fresh clone passes `make ci`: 10 passed,
+0 failed, in about 27 minutes on four threads).
 
-Open: the structure allow list, input buffers on 25 request pins, the record
-file, the clk insertion delay (353 ps against 350 ps), the 12,720 hold
-buffers, the hand-off views checked against sign-off timing, and RTL freeze.
+Open: the Liberty models against sign-off timing (within 10 ps), a clean
+`make signoff` from a fresh checkout, and the two thin margins that run 009
+left (hold +0.5 ps at FF, and the roots 19.9 ps apart against 20 ps).
 
 Known weaknesses: for the design review's own ray from o_h = 1e6 the error
 term returns a superset of the leaves of the same ray started at the shell
 (240 against 30), see doc/design_review.rst, DR-1. Two control mutants
-survive; they are listed in tb/README.rst.
+survive; they are listed in tb/README.rst. Hold repair inserts about 10,000
+buffers (a sixth of the cells), mostly one or two on a scan hop or a port input.
 
 ## Layout of the repository
 
@@ -95,8 +115,8 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model tests, the unit benches, `signoff run signoff/dmm.toml
---only lock,design,bench` and the mutants beside synthesis and the flow
+It runs the model tests, the unit benches, coverage, `signoff run
+signoff/dmm.toml --only lock,design,bench` and the mutants beside synthesis and the flow
 through detailed placement, the floorplan and scan check (and its bad-input
 test) and `signoff run --early` on the placed database. Other targets:
 
