@@ -27,7 +27,8 @@ each failing on a perturbed copy). Two things stand between this and sign-off:
 `make signoff` has not been run end to end from a clean checkout (its stages
 were built from committed files, each again only when its inputs changed, and
 CI rebuilt synthesis and placement from a fresh clone), and the Liberty models
-have not been compared with sign-off timing. signoff/pending is empty.
+have not been compared with sign-off timing. signoff/pending holds one row of
+the project's own, for that comparison; sign-off itself has no open row.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
