@@ -76,8 +76,9 @@ model; the full RTL at LANES = 2, now frozen; the self-checking testbench
 (twelve runs, all passing) with the workload figure; constraints by mode; the
 flow from synthesis to GDS with its own stages, each saving a database; the
 project's own sign-off scripts, each run by `make signoff` and each shown
-failing on a bad input; CI (a fresh clone passes `make ci`: 10 passed,
-0 failed, in about 27 minutes on four threads).
+failing on a bad input; CI (.ci/run from a fresh clone with an empty HOME:
+10 passed, 0 failed, in 24 minutes on eight threads, against an aim of 20;
+most of it is timing-driven global placement).
 
 Open: the Liberty models against sign-off timing (within 10 ps), a clean
 `make signoff` from a fresh checkout, and the two thin margins that run 009
