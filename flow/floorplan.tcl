@@ -12,7 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
-# outline from the synthesized area
+# The outline was fixed at RTL freeze from the synthesized area at the target utilization and
+# aspect (floorplan(core_width) and floorplan(core_height)). Later netlists keep it, and their
+# utilization is printed against the target.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,14 +32,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $floorplan(aspect)) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $floorplan(aspect) / $site_width)}]
+set core_width $floorplan(core_width)
+set core_height $floorplan(core_height)
 set margin $floorplan(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.4f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -3,6 +3,9 @@
 # floorplan
 set floorplan(utilization) 0.56
 set floorplan(aspect) 1.4
+# outline fixed at RTL freeze: 8,166 um2 of cells and 8,730 um2 of macros at 56%, 1.4:1, on the row grid
+set floorplan(core_width) 205.632
+set floorplan(core_height) 146.880
 set floorplan(core_margin) 2.16
 set floorplan(bank_channel) 5.0
 set floorplan(macro_halo) 1.08
