@@ -8,7 +8,7 @@ the same height band, so a copy mirrored about its vertical axis (MY) on an odd
 SM still meets both neighbours with straight wires.
 
 Figures come from run 013, the release build (make signoff from a fresh
-clone), unless marked "run 009 layout".
+clone), or from its final database, as each section says.
 
 Views
 -----
@@ -59,56 +59,176 @@ Clocks
 clk (1.0 GHz) and axi_clk (500 MHz) must come from one source with their rising
 edges aligned, because paths between the two domains are timed as synchronous
 (1 ns) and there is no synchronizer between them. Each clock has its own tree
-from its own south pin. The plan aimed both trees at 250 ps, and the routed
-trees come in at about 295 ps for clk and 291 ps for axi_clk. The
-parent's tree should balance its other sinks against these figures.
+from its own south pin. The plan aimed both trees at 250 ps.
 
-.. list-table:: Insertion delay, run 013 (SS, 5% late derate, routed parasitics)
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay of a clock counts from the macro's clock pin to the clock
+pins of its registers (the flip-flops and the scan lockup latch, SRAMs apart).
+Sign-off times every input with a BUFx4_ASAP7_75t_R driving it, clk and axi_clk
+included, so its clock arrival starts ahead of that driver. We take the
+driver's delay out, because the SM's tree ends in a driver of its own. The
+driver's delay is read as the arrival at the nearest load of the pin, so the
+short wire from the pin to that load (under 3 ps on clk at SS) goes out with
+it, while the driver's slew at the pin stays in. Each register counts at the
+midpoint of its early and late arrival, as sign-off measures insertion, which
+is the delay without the 5% derate. The late figures keep the 5% late derate
+(late arrival less the driver's late delay).
+
+.. list-table:: Insertion delay of the release 1.0 layout, rising edge, routed parasitics (ps)
    :header-rows: 1
 
    * - Clock
-     - Sinks
-     - Min (ps)
-     - Mean (ps)
-     - Max (ps)
-     - Skew (ps)
-   * - clk, registers
-     - 10,878
-     - 275.0
-     - 294.6
-     - 313.8
-     - 38.8
-   * - clk, SRAM clock pins
-     - 10
-     - 261.1
-     - 
-     - 285.4
-     - 
-   * - axi_clk, registers
-     - 54
-     - 285.5
-     - 290.9
-     - 294.7
-     - 9.2
+     - Corner
+     - Driver taken out
+     - Min
+     - Mean
+     - Max
+     - Mean, 5% late
+     - Max, 5% late
+   * - clk (10,878 registers)
+     - SS
+     - 24.3
+     - 230.1
+     - 248.2
+     - 265.9
+     - 268.1
+     - 287.3
+   * -
+     - TT
+     - 15.7
+     - 176.1
+     - 190.6
+     - 207.9
+     - 205.3
+     - 222.3
+   * -
+     - FF
+     - 11.6
+     - 146.9
+     - 160.4
+     - 178.7
+     - 172.4
+     - 190.9
+   * - axi_clk (54 registers)
+     - SS
+     - 2.2
+     - 264.4
+     - 268.0
+     - 270.5
+     - 288.5
+     - 292.2
+   * -
+     - TT
+     - 1.4
+     - 194.4
+     - 195.1
+     - 195.8
+     - 209.3
+     - 210.3
+   * -
+     - FF
+     - 1.1
+     - 152.4
+     - 154.4
+     - 156.8
+     - 165.3
+     - 167.2
 
-The figures come from scripts/check_clocks.tcl (make own_check_clocks). The
-clk mean lies 3.7 ps above the axi_clk mean, inside the macro's own 20 ps
-limit for the two roots. Sign-off's own figures for the same run, without the
-derate, are a mean of 272.6 ps for clk and 270.2 ps for axi_clk.
+The figures come from scripts/check_models.tcl (make own_check_models) on
+release 1.0's final database (run 013's layout, released by run 014 at
+f5c7372), with its extracted parasitics. The same driver takes 24.3 ps on clk
+and 2.2 ps on axi_clk at SS, because the clk pin carries 13.2 fF (the wire to
+its root buffer and a delay buffer) and axi_clk 1.1 fF. Sign-off's means keep
+the driver in (272.6 ps for clk and 270.2 ps for axi_clk, run 013), so they put
+the two trees 2.4 ps apart. From the pins, the clk registers come 19.8 ps ahead of the
+axi_clk registers at SS, 4.5 ps ahead at TT and 6.0 ps behind at FF. The SM
+should balance the pins against the table, not against sign-off's means.
 
-Skew between the two pins shifts every path between the domains by the same
-amount. In the run 009 layout, whose roots lay 19.9 ps apart, the worst hold
-slack at FF of such a path was
-21.1 ps from axi_clk to clk and 29.5 ps from clk to axi_clk, and the worst setup
-slack at SS was 352 ps (flow timing with the routed parasitics, not a sign-off
-run). In that layout clk could reach its pin at most 21 ps after axi_clk, and
-axi_clk at most 29 ps after clk. These margins have not been measured again on
-run 013, so the same bounds stand for the SM.
+The specification's 350 ps limit is checked by scripts/check_clocks.tcl on the
+late arrival with the driver in, which is the harder reading: at most 313.8 ps
+on clk and 294.7 ps on axi_clk at SS (run 013). The ten SRAM clock pins hang
+on the clk tree ahead of the registers and are no sinks of the figures above
+(261.1 to 285.4 ps in the same reading, run 013).
 
-The Liberty models carry the trees as min_clock_tree_path and
-max_clock_tree_path arcs on clk and axi_clk, as the model writer sees them
-(at SS, 203 to 267 ps for a rising clk). These arcs have not been compared with
-the figures above.
+The Liberty models carry each tree as min_clock_tree_path and
+max_clock_tree_path arcs on clk and axi_clk, for both edges: the earliest and
+the latest register of the table. A falling edge comes later through the
+buffers, so at SS the clk arcs read 230.1 to 265.9 ps rising and 243.3 to
+290.4 ps falling. The model check compares every arc with the flat timing of
+the routed database on the same definition at SS, TT and FF, within 10 ps.
+Note that OpenROAD's tree builder, with its insertion-delay option, balances a
+macro pin on the mean of the rising and falling max arcs, 278.1 ps for clk at
+SS, which lies 29.9 ps above the registers' mean rising-edge insertion.
+
+The models of release 1.0 (views/ at f5c7372) carry the model writer's own
+arcs instead. They have no derate and no driver, but an ideal edge at the pin
+and more sinks than the registers (the earliest clk sink at SS is an SRAM clock
+pin, table0.ram/clk). At SS they read 211.3 to 268.4 ps for a rising clk, and
+their min arcs lie up to 18.8 ps below the definition above (5.7 ps at FF), so
+the model check fails them at SS.
+
+Skew between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Skew between the two pins shifts every register path between the domains by
+the same amount. scripts/domain_skew.tcl times those paths on the final
+database in both modes at SS, TT and FF, once as sign-off does and once with
+each pin's driver delay taken out by a negative source latency, so that both
+pins see the clock edge at the same time, as in the table above. On release
+1.0's final database, with its extracted parasitics, the worst slacks are
+(ps):
+
+.. list-table:: Register paths between the domains, both pins on the edge, 5% OCV
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - axi_clk to clk, setup
+     - axi_clk to clk, hold
+     - clk to axi_clk, setup
+     - clk to axi_clk, hold
+   * - func
+     - SS
+     - 678.4
+     - 128.3
+     - 253.3
+     - 46.6
+   * - func
+     - TT
+     - 783.0
+     - 73.3
+     - 310.2
+     - 38.6
+   * - func
+     - FF
+     - 843.2
+     - 36.9
+     - 335.8
+     - 31.3
+   * - shift
+     - SS, TT, FF
+     - no path
+     - no path
+     - 4,731 or more
+     - 5,050 or more
+
+A clock pin that arrives late by some amount takes that much hold from the
+paths into its domain and setup from the paths out of it. So clk may reach its
+pin at most 36.9 ps after axi_clk (hold at FF from regs.level_limit[0] to
+ingest.raw_level[0]), and axi_clk at most 31.3 ps after clk (hold at FF from
+regs.counter[1].count[6] to regs.s_axi_rdata[6]). In shift mode no path runs
+from axi_clk to clk, and the worst one from clk to axi_clk is the lockup
+latch's hop in chain 7, with about 5 ns to spare. As sign-off times them, with
+the BUFx4 on each pin, the two hold slacks at FF are 25.3 and 40.6 ps, because
+that driver holds clk back by 9.4 to 11.6 ps against axi_clk at FF. These
+bounds replace those of the run 009 layout (21 and 29 ps). The script runs
+again on a new layout with::
+
+    DMM_DATABASE=build/pnr/final.odb DMM_SPEF=build/views/dmm_top.spef \
+    DMM_WORK=build/own/domain_skew DMM_THREADS=1 \
+    openroad -no_init -exit -threads 1 scripts/domain_skew.tcl
 
 Resets
 ------
@@ -269,6 +389,11 @@ estimate.
 
 Known weaknesses
 ----------------
+
+The trees were balanced with the BUFx4 on each pin, as sign-off times them.
+From the pins, the clk registers come 19.8 ps ahead of the axi_clk registers at
+SS, close to the macro's own 20 ps limit for the two roots, because the clk pin
+carries 13.2 fF and axi_clk 1.1 fF.
 
 Two margins are thin. Hold at FF is +1.9 ps and setup at SS +11.7 ps
 (run 013). The worst hold endpoints include an SRAM data input

@@ -4,10 +4,11 @@ Killarney-DMM release notes
 Release 1.0
 -----------
 
-Release 1.0 (tag v1.0, commit f5c7372) is the hard macro of the
-displaced-micro-mesh culling unit on ASAP7 at 1.0 GHz, as it goes to the SM
-owner. Its layout comes from ``make signoff`` in a fresh clone with an empty
-build folder (run 013 at commit eef2d21, SIGNOFF PASS). The commits after it
+Release 1.0 is commit f5c7372, the hard macro of the displaced-micro-mesh
+culling unit on ASAP7 at 1.0 GHz, as it goes to the SM owner. The repository
+holds no tag for it, so the commit names the release. Its layout comes from
+``make signoff`` in a fresh clone with an empty build folder (run 013 at
+commit eef2d21, SIGNOFF PASS). The commits after it
 changed no input of the stages up to the final database. In the same build
 folder, ``make signoff SIGNOFF_ARGS=--release`` at f5c7372 then rebuilt the
 views with the new model writer, ran the whole sign-off with the release bars

@@ -51,7 +51,8 @@ own_checks:
 OWN_FAULTS := check_bumps:shifted_map:straps_normal scan_shift:crossed_input:chain_0 four_state:bvalid_reset:s_axi_bvalid \
     check_clocks:late_axi_clk:root_balance check_clocks:late_sram:clk_sram_insertion check_outline:short_core:utilization \
     check_vt_share:all_slvt:slvt_share check_pin_bands:resp_pin_up:band_match \
-    check_pin_bands:lef_no_symmetry:lef_symmetry check_pin_bands:lef_pin_moved:lef_pins check_models:moved_arc:model_ss
+    check_pin_bands:lef_no_symmetry:lef_symmetry check_pin_bands:lef_pin_moved:lef_pins check_models:moved_arc:model_ss \
+    check_models:tree_with_driver:clock_tree_ss
 
 own_checks_bad:
 	@mkdir -p $(OWN_BUILD)/bad; missed=0; for entry in $(OWN_FAULTS); do \

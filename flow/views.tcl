@@ -171,6 +171,57 @@ if {$view eq "abstract"} {
         }
     }
 
+    # midpoint of the early and late arrival of one clock edge at a pin, in ps
+    proc mean_arrival {pin rf key} {
+        set early [pin_times $pin $rf min arrival]
+        set late [pin_times $pin $rf max arrival]
+        if {![dict exists $early $key] || ![dict exists $late $key]} { return "" }
+        return [expr {([tcl::mathfunc::min {*}[dict get $early $key]] + [tcl::mathfunc::max {*}[dict get $late $key]]) / 2}]
+    }
+
+    # Clock-tree arcs, from the clock pin to the registers (SRAMs left out). Each register counts at
+    # the midpoint of its early and late arrival, as sign-off measures insertion, which takes the 5%
+    # derate back out. The port driver's delay, the arrival at the nearest load of the pin, comes out
+    # too, because the SM's tree ends in a driver of its own.
+    set trees {}
+    dict for {pin pin_arcs} $arcs {
+        if {![llength [lsearch -all -glob [lmap arc $pin_arcs { lindex $arc 1 }] *_clock_tree_path]]} continue
+        set port_pin [sta::get_port_pin [get_ports $pin]]
+        set clock ""
+        foreach candidate [all_clocks] {
+            if {[lsearch -exact [lmap source [$candidate sources] { get_full_name $source }] $pin] >= 0} { set clock [sta::get_name $candidate] }
+        }
+        if {$clock eq ""} { error "no clock on $pin" }
+        foreach rf {rise fall} {
+            set key $clock/$rf
+            set origin [mean_arrival $port_pin $rf $key]
+            set driver {}
+            set loads [$port_pin connected_pin_iterator]
+            while {[$loads has_next]} {
+                set load [$loads next]
+                if {![$load is_load] || [$load is_top_level_port]} continue
+                set arrival [mean_arrival $load $rf $key]
+                if {$arrival ne ""} { lappend driver [expr {$arrival - $origin}] }
+            }
+            $loads finish
+            if {$origin eq "" || ![llength $driver]} { error "no $rf arrival at $pin or its loads" }
+            set driver [tcl::mathfunc::min {*}$driver]
+            set insertions {}
+            foreach register [all_registers -clock $clock -clock_pins] {
+                if {[[[sta::sta_to_db_inst [$register instance]] getMaster] isBlock]} continue
+                set arrival [mean_arrival $register $rf $key]
+                if {$arrival ne ""} { lappend insertions [expr {$arrival - $origin - $driver}] }
+            }
+            if {![llength $insertions]} { error "no register on $clock with a $rf arrival" }
+            set insertions [lsort -real $insertions]
+            dict set trees $pin min_clock_tree_path $rf [lindex $insertions 0]
+            dict set trees $pin max_clock_tree_path $rf [lindex $insertions end]
+            puts [format "model %s: %s %s, driver %.1f ps taken out, %d registers at %.1f / %.1f / %.1f ps" $name $clock $rf \
+                      $driver [llength $insertions] [lindex $insertions 0] \
+                      [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions]}] [lindex $insertions end]]
+        }
+    }
+
     # clock to output, not derated
     unset_timing_derate
     timing_update
@@ -208,11 +259,13 @@ if {$view eq "abstract"} {
     set late [open $views/$name.lib w]
     set early [open $views/${name}_min.lib w]
     set written 0
+    set tree_tables 0
     foreach line [split [string trimright [read $source] \n] \n] {
         set early_line $line
         regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-        if {[regexp {^\s*timing\(\) \{} $line]} { set clock "" }
+        if {[regexp {^\s*timing\(\) \{} $line]} { set clock ""; set sense "" }
         regexp {^\s*related_pin : "([^"]+)";} $line -> clock
+        regexp {^\s*timing_sense : (\w+);} $line -> sense
         regexp {^\s*timing_type : (\w+);} $line -> type
         regexp {^\s*(\w+)\(\w+\) \{} $line -> table
         if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} { set index [split [string map {" " ""} $index] ,] }
@@ -234,6 +287,12 @@ if {$view eq "abstract"} {
                 set line $shifted(max)
                 set early_line $shifted(min)
                 incr written
+            } elseif {[regexp {^cell_(rise|fall)$} $table -> rf] && [string match *_clock_tree_path $type]} {
+                if {$sense ne "positive_unate" || ![dict exists $trees $pin $type $rf]} { error "no $sense $type $rf figure for $pin" }
+                set line [format {%svalues("%.5f");} $indent [dict get $trees $pin $type $rf]]
+                set early_line $line
+                incr written
+                incr tree_tables
             }
         }
         puts $late $line
@@ -242,6 +301,7 @@ if {$view eq "abstract"} {
     close $source
     close $late
     close $early
+    if {$tree_tables != 4 * [dict size $trees]} { error "$tree_tables clock-tree tables written for [dict size $trees] clocks" }
     file delete $raw
     puts "model $name: $written tables from sign-off timing"
 }

@@ -1,4 +1,4 @@
-# Liberty models against flat timing of the routed database, port by port at SS, TT and FF
+# Liberty models against flat timing of the routed database at SS, TT and FF, port arcs and clock-tree arcs
 set limit 10.0
 set corner_names {SS slow TT typical FF fast}
 
@@ -73,15 +73,135 @@ proc measure_arcs {file} {
 proc read_arcs {file} {
     set arcs {}
     set ports {}
+    set trees {}
+    set drivers {}
+    set insertions {}
     set source [open $file]
     foreach line [split [read $source] \n] {
         switch -- [lindex $line 0] {
             port { dict set ports [lindex $line 1] [lindex $line 2] }
             arc { dict set arcs [lrange $line 1 4] [lindex $line 5] }
+            tree { dict set trees [lrange $line 1 end-1] [lindex $line end] }
+            driver { dict set drivers [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+            insertion { lappend insertions [lrange $line 1 end] }
         }
     }
     close $source
-    return [list $ports $arcs]
+    return [list $ports $arcs $trees $drivers $insertions]
+}
+
+# Clock insertion as the models define it: from the clock pin to every register that sign-off
+# times, at the midpoint of the early and late arrival (sign-off's own measure, which takes the 5%
+# derate back out), less the port driver's delay, which is the arrival at the nearest load of the
+# pin. The late figures keep the derate and serve the integration notes only.
+proc measure_trees {file} {
+    set out [open $file a]
+    set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict size $sinks]} { error "no register has a clock arrival" }
+    foreach clock [lsort [dict keys $sinks]] {
+        set port [lindex [[sta::find_clock $clock] sources] 0]
+        if {$port eq "" || ![$port is_top_level_port]} { error "$clock has no clock pin" }
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            set driver {}
+            set late_driver {}
+            set connected [$port connected_pin_iterator]
+            while {[$connected has_next]} {
+                set load [$connected next]
+                if {![$load is_load] || [$load is_top_level_port]} continue
+                set vertex [lindex [$load vertices] 0]
+                set found [::clock_arrival::at_vertex $vertex $rf 1]
+                if {[dict exists $found $clock]} { lappend driver [lindex [dict values [dict get $found $clock]] 0] }
+                dict for {key time} [::clock_arrival::edges $vertex $rf max] {
+                    if {[lindex $key 0] eq $clock && [lindex $key 2] eq $rf} { lappend late_driver $time }
+                }
+            }
+            $connected finish
+            if {![llength $driver] || ![llength $late_driver]} { error "no $rf arrival at the loads of $name" }
+            set driver [tcl::mathfunc::min {*}$driver]
+            set late_driver [tcl::mathfunc::min {*}$late_driver]
+
+            set nominal {}
+            set late {}
+            foreach pin [dict keys [dict get $sinks $clock]] {
+                set vertex [lindex [$pin vertices] 0]
+                set found [::clock_arrival::at_vertex $vertex $rf 1]
+                if {![dict exists $found $clock]} continue
+                lappend nominal [expr {([lindex [dict values [dict get $found $clock]] 0] - $driver) * 1e12}]
+                dict for {key time} [::clock_arrival::edges $vertex $rf max] {
+                    if {[lindex $key 0] eq $clock && [lindex $key 2] eq $rf} { lappend late [expr {($time - $late_driver) * 1e12}] }
+                }
+            }
+            if {![llength $nominal] || [llength $late] != [llength $nominal]} { error "$clock $rf: registers without an arrival" }
+            set nominal [lsort -real $nominal]
+            set late [lsort -real $late]
+            puts $out [list driver $name $rf [format %.3f [expr {$driver * 1e12}]]]
+            puts $out [list tree $name min_clock_tree_path $rf [format %.3f [lindex $nominal 0]]]
+            puts $out [list tree $name max_clock_tree_path $rf [format %.3f [lindex $nominal end]]]
+            puts $out [list insertion $name $rf [llength $nominal] [format %.1f [expr {$driver * 1e12}]] \
+                           [format %.1f [lindex $nominal 0]] [format %.1f [expr {[tcl::mathop::+ {*}$nominal] / [llength $nominal]}]] \
+                           [format %.1f [lindex $nominal end]] [format %.1f [expr {$late_driver * 1e12}]] \
+                           [format %.1f [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]] [format %.1f [lindex $late end]]]
+        }
+    }
+    close $out
+}
+
+# Clock-tree arcs of a Liberty model as it stands: pin, type, edge, value. An arc of another sense
+# than positive_unate keeps it in its type, so that it shows up as one the flat timing lacks.
+proc read_trees {file library out} {
+    set source [open $file]
+    set pin ""
+    set type ""
+    set sense ""
+    set table ""
+    set count 0
+    foreach line [split [read $source] \n] {
+        if {[regexp {^\s*bus\(} $line]} { set pin "" }
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*timing\(\) \{} $line]} {
+            set sense ""
+            set type ""
+        }
+        regexp {^\s*timing_sense : (\w+);} $line -> sense
+        regexp {^\s*timing_type : (\w+);} $line -> type
+        regexp {^\s*(\w+)\(\w+\) \{} $line -> table
+        if {![string match *_clock_tree_path $type] || ![regexp {^\s*values\("([^"]+)"\);} $line -> value]} continue
+        if {![regexp {^cell_(rise|fall)$} $table -> rf]} { error "$file: clock-tree table $table on $pin" }
+        set kind [expr {$sense eq "positive_unate" ? $type : "$type/$sense"}]
+        puts $out [list tree $pin $kind $rf $library $value]
+        incr count
+    }
+    close $source
+    return $count
+}
+
+# A copy of a model whose clock-tree arcs take the driver's delay back in, by pin and edge.
+proc trees_with_driver {file copy drivers} {
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set lines {}
+    set pin ""
+    set type ""
+    set table ""
+    set changed 0
+    foreach line [split $text \n] {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*timing\(\) \{} $line]} { set type "" }
+        regexp {^\s*timing_type : (\w+);} $line -> type
+        regexp {^\s*(\w+)\(\w+\) \{} $line -> table
+        if {[string match *_clock_tree_path $type] && [regexp {^cell_(rise|fall)$} $table -> rf]
+            && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value] && [dict exists $drivers $pin $rf]} {
+            set line [format {%svalues("%.5f");} $indent [expr {$value + [dict get $drivers $pin $rf]}]]
+            incr changed
+        }
+        lappend lines $line
+    }
+    set target [open $copy w]
+    puts -nonewline $target [join $lines \n]
+    close $target
+    return $changed
 }
 
 # flat session of one corner
@@ -117,6 +237,7 @@ if {[info exists env(DMM_MODEL_ROLE)] && $env(DMM_MODEL_ROLE) eq "flat"} {
     close $wrapper
 
     measure_arcs $work/flat_$corner.txt
+    measure_trees $work/flat_$corner.txt
     exit 0
 }
 
@@ -141,6 +262,11 @@ if {[info exists env(DMM_MODEL_ROLE)] && $env(DMM_MODEL_ROLE) eq "model"} {
     read_constraints $root/constraints/dmm_func.sdc
     set_propagated_clock [all_clocks]
     measure_arcs $work/model_$corner.txt
+    set out [open $work/model_$corner.txt a]
+    set count [read_trees $env(DMM_MODEL) late $out]
+    if {[file exists $env(DMM_MODEL_MIN)]} { incr count [read_trees $env(DMM_MODEL_MIN) early $out] }
+    close $out
+    puts "model $corner: $count clock-tree tables"
     exit 0
 }
 
@@ -164,11 +290,15 @@ proc session {role corner log} {
 
 foreach corner {SS TT FF} {
     set item model_[string tolower $corner]
+    set tree_item clock_tree_[string tolower $corner]
     set model $views/dmm_top_[string tolower $corner].lib
+    set model_min $views/dmm_top_[string tolower $corner]_min.lib
     if {![file exists $model]} {
         verdict $item 0 "no model $model"
+        verdict $tree_item 0 "no model $model"
         continue
     }
+    if {![file exists $model_min]} { puts "INFO $item no early model, so [file tail $model] serves min timing too" }
 
     # For the bad-input run, the setup of resp_ready in a copy of the SS model grows by 15 ps.
     if {[info exists env(DMM_FAULT)] && $env(DMM_FAULT) eq "moved_arc" && $corner eq "SS"} {
@@ -191,24 +321,35 @@ foreach corner {SS TT FF} {
         close $copy
     }
 
-    set ::env(DMM_MODEL) $model
-    set ::env(DMM_MODEL_MIN) $views/dmm_top_[string tolower $corner]_min.lib
-    if {![file exists $env(DMM_MODEL_MIN)]} { puts "INFO $item no early model, so [file tail $model] serves min timing too" }
-    set stopped ""
-    foreach role {flat model} {
-        file delete $work/${role}_$corner.txt
-        if {![session $role $corner $work/${role}_$corner.log]} {
-            set stopped $role
-            break
-        }
-    }
-    if {$stopped ne ""} {
-        verdict $item 0 "the $stopped session stopped, see $work/${stopped}_$corner.log"
+    file delete $work/flat_$corner.txt $work/model_$corner.txt
+    if {![session flat $corner $work/flat_$corner.log]} {
+        verdict $item 0 "the flat session stopped, see $work/flat_$corner.log"
+        verdict $tree_item 0 "the flat session stopped, see $work/flat_$corner.log"
         continue
     }
+    lassign [read_arcs $work/flat_$corner.txt] flat_ports flat_arcs flat_trees drivers insertions
 
-    lassign [read_arcs $work/flat_$corner.txt] flat_ports flat_arcs
-    lassign [read_arcs $work/model_$corner.txt] model_ports model_arcs
+    # For the second bad-input run, the clock-tree arcs of copies of the SS models take the port
+    # driver's delay back in, as arcs matched to sign-off's arrival alone would.
+    if {[info exists env(DMM_FAULT)] && $env(DMM_FAULT) eq "tree_with_driver" && $corner eq "SS"} {
+        set changed [trees_with_driver $model $work/dmm_top_ss_driver.lib $drivers]
+        set model $work/dmm_top_ss_driver.lib
+        if {[file exists $model_min]} {
+            incr changed [trees_with_driver $model_min $work/dmm_top_ss_driver_min.lib $drivers]
+            set model_min $work/dmm_top_ss_driver_min.lib
+        }
+        puts "INFO $tree_item $changed clock-tree tables moved by the driver's delay"
+    }
+
+    set ::env(DMM_MODEL) $model
+    set ::env(DMM_MODEL_MIN) $model_min
+    if {![session model $corner $work/model_$corner.log]} {
+        verdict $item 0 "the model session stopped, see $work/model_$corner.log"
+        verdict $tree_item 0 "the model session stopped, see $work/model_$corner.log"
+        continue
+    }
+    lassign [read_arcs $work/model_$corner.txt] model_ports model_arcs model_trees
+
     set missing {}
     foreach name [dict keys $flat_ports] {
         if {![dict exists $model_ports $name]} { lappend missing "port $name not in the model" }
@@ -262,6 +403,46 @@ foreach corner {SS TT FF} {
                     $count [dict size $timed] $worst [join $worst_arc] $limit]
     if {[llength $missing]} { set figure "[llength $missing] arcs or ports in one view only; $figure" }
     verdict $item [expr {$count > 0 && ![llength $missing] && abs($worst) <= $limit}] $figure
+
+    # Clock-tree arcs, in the late model and in the early one, against the flat insertion.
+    foreach line $insertions {
+        lassign $line name rf registers driver least mean most late_driver late_mean late_most
+        puts [format "INFO %s %s %s: driver %.1f ps taken out, %d registers at %.1f / %.1f / %.1f ps (min / mean / max), with the 5%% late derate %.1f / %.1f ps (mean / max)" \
+                  $tree_item $name $rf $driver $registers $least $mean $most $late_mean $late_most]
+    }
+    set libraries [expr {[file exists $model_min] ? {late early} : {late}}]
+    set tree_missing {}
+    set tree_count 0
+    set tree_worst 0.0
+    set tree_worst_arc ""
+    dict for {key value} $flat_trees {
+        foreach library $libraries {
+            lassign $key name type rf
+            set model_key [list $name $type $rf $library]
+            if {![dict exists $model_trees $model_key]} {
+                lappend tree_missing "[join $model_key] not in the model"
+                continue
+            }
+            incr tree_count
+            set difference [expr {[dict get $model_trees $model_key] - $value}]
+            puts [format "INFO %s %s %s %s %s model %.1f ps, flat %.1f ps, difference %+.1f ps" $tree_item $name $type $rf $library \
+                      [dict get $model_trees $model_key] $value $difference]
+            if {abs($difference) > abs($tree_worst) || $tree_worst_arc eq ""} {
+                set tree_worst $difference
+                set tree_worst_arc $model_key
+            }
+        }
+    }
+    dict for {key value} $model_trees {
+        if {![dict exists $flat_trees [lrange $key 0 2]] || [lindex $key 3] ni $libraries} {
+            lappend tree_missing "[join $key] not in the flat timing"
+        }
+    }
+    foreach line [lrange $tree_missing 0 19] { puts "INFO $tree_item $line" }
+    set figure [format "%d clock-tree arcs, largest difference %+.1f ps at %s (limit %.0f ps)" \
+                    $tree_count $tree_worst [join $tree_worst_arc] $limit]
+    if {[llength $tree_missing]} { set figure "[llength $tree_missing] clock-tree arcs in one view only; $figure" }
+    verdict $tree_item [expr {$tree_count > 0 && ![llength $tree_missing] && abs($tree_worst) <= $limit}] $figure
 }
 
 if {$failures} {
