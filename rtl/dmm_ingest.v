@@ -16,6 +16,7 @@ module dmm_ingest (
     input  wire [63:0]  tag_busy,
     output wire         admit_valid,
     output wire [5:0]   admit_tag,
+    output wire         admit_request,
 
     input  wire         start_ready,
     input  wire         offset_load,
@@ -253,6 +254,7 @@ module dmm_ingest (
 
     assign admit_valid = admit;
     assign admit_tag = head_tag;
+    assign admit_request = head_valid & start_ready;
     assign head_inverse = head_inverse_operand;
     assign head_direction_u = head_direction_u_operand;
     assign head_direction_v = head_direction_v_operand;

@@ -20,6 +20,7 @@ module dmm_resp (
     input  [63:0]  done_pending,
     output [63:0]  done_taken,
     output [63:0]  tag_release,
+    output         tag_release_any,
 
     output         resp_valid,
     input          resp_ready,
@@ -300,6 +301,7 @@ module dmm_resp (
     reg [3:0]  records;
     reg [3:0]  coarse;
     reg [1:0]  kind;
+    reg [7:0]  done_slots;
 
     always @* begin
         release_tags = 64'd0;
@@ -307,6 +309,7 @@ module dmm_resp (
         coarse = 4'd0;
         for (s = 0; s < 8; s = s + 1) begin
             kind = out_data[32 * s + 10 +: 2];
+            done_slots[s] = out_slots[s] & (kind == 2'd2);
             for (k = 0; k < 64; k = k + 1) begin
                 release_tags[k] = release_tags[k] | (out_slots[s] & (kind == 2'd2) & (out_data[32 * s + 26 +: 6] == k[5:0]));
             end
@@ -316,6 +319,7 @@ module dmm_resp (
     end
 
     assign tag_release = {64{pop}} & release_tags;
+    assign tag_release_any = pop & (|done_slots);
     assign count_records = {4{pop}} & records;
     assign count_coarse = {4{pop}} & coarse;
 

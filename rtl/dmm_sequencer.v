@@ -9,14 +9,17 @@ module dmm_sequencer #(
 ) (
     input          clk,
     input          rst,
+    input          scan_en,
 
     input          admit_valid,
     input  [5:0]   admit_tag,
+    input          admit_request,
     output [63:0]  tag_busy,
     output [6:0]   rays_in_flight,
     output         busy,
     input  [63:0]  done_taken,
     input  [63:0]  tag_release,
+    input          tag_release_any,
     output [63:0]  done_pending,
 
     input          credit,
@@ -333,6 +336,9 @@ module dmm_sequencer #(
     reg [2:0]  done_pass [0:63];
     reg [63:0] pending;
     reg [63:0] finished;
+    reg [63:0] busy_next;
+    reg [63:0] waiting_next;
+    reg [63:0] pending_next;
     reg [6:0]  in_flight;
     reg [6:0]  busy_count;
 
@@ -341,23 +347,67 @@ module dmm_sequencer #(
     always @* begin
         for (t = 0; t < 64; t = t + 1) begin
             finished[t] = pass_complete & waiting[t] & (done_pass[t] == complete_pass);
+            busy_next[t] = (busy_reg[t] | (admit_valid & (admit_tag == t[5:0]))) & ~tag_release[t];
+            waiting_next[t] = (waiting[t] & ~finished[t]) | (root_go & (root_tag == t[5:0]));
+            pending_next[t] = (pending[t] | finished[t]) & ~done_taken[t];
         end
     end
 
-    always @(posedge clk) begin
+    // A busy bit changes only while a request is offered to the projection or a done record is
+    // accepted, a waiting bit or a done pass only in a root cycle or at a pass end, and a pending
+    // bit only at a pass end or while some tag is pending. The busy gate takes the offer without
+    // its tag check, which keeps the tag mux out of the enable.
+    wire busy_clock;
+    wire root_clock;
+    wire pending_clock;
+
+    dmm_clock_gate busy_gate (
+        .clk(clk),
+        .enable(admit_request | tag_release_any | rst),
+        .scan_en(scan_en),
+        .gated_clk(busy_clock)
+    );
+
+    dmm_clock_gate root_gate (
+        .clk(clk),
+        .enable(root_go | pass_complete | rst),
+        .scan_en(scan_en),
+        .gated_clk(root_clock)
+    );
+
+    dmm_clock_gate pending_gate (
+        .clk(clk),
+        .enable(pass_complete | (|pending) | rst),
+        .scan_en(scan_en),
+        .gated_clk(pending_clock)
+    );
+
+    always @(posedge busy_clock) begin
+        if (rst) begin
+            busy_reg <= 64'd0;
+        end else begin
+            busy_reg <= busy_next;
+        end
+    end
+
+    always @(posedge root_clock) begin
+        if (rst) begin
+            waiting <= 64'd0;
+        end else begin
+            waiting <= waiting_next;
+        end
         for (t = 0; t < 64; t = t + 1) begin
-            if (rst) begin
-                busy_reg[t] <= 1'b0;
-                waiting[t] <= 1'b0;
-                pending[t] <= 1'b0;
-            end else begin
-                busy_reg[t] <= (busy_reg[t] | (admit_valid & (admit_tag == t[5:0]))) & ~tag_release[t];
-                waiting[t] <= (waiting[t] & ~finished[t]) | (root_go & (root_tag == t[5:0]));
-                pending[t] <= (pending[t] | finished[t]) & ~done_taken[t];
-            end
             if (root_go && root_tag == t[5:0]) begin
                 done_pass[t] <= root_done_pass;
             end
+        end
+    end
+
+    always @(posedge pending_clock) begin
+        if (rst) begin
+            pending <= 64'd0;
+        end else begin
+            pending <= pending_next;
         end
     end
 

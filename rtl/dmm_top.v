@@ -152,6 +152,7 @@ module dmm_top #(
     wire [63:0]  tag_busy;
     wire         admit_valid;
     wire [5:0]   admit_tag;
+    wire         admit_request;
     wire         start_ready;
     wire         offset_load;
     wire [33:0]  head_inverse;
@@ -186,6 +187,7 @@ module dmm_top #(
         .tag_busy(tag_busy),
         .admit_valid(admit_valid),
         .admit_tag(admit_tag),
+        .admit_request(admit_request),
         .start_ready(start_ready),
         .offset_load(offset_load),
         .head_inverse(head_inverse),
@@ -270,6 +272,7 @@ module dmm_top #(
 
     // sequencer
     wire [63:0]  tag_release;
+    wire         tag_release_any;
     wire [63:0]  done_taken;
     wire [63:0]  done_pending;
     wire [6:0]   rays_in_flight;
@@ -312,13 +315,16 @@ module dmm_top #(
     ) sequencer (
         .clk(clk),
         .rst(rst_sequencer),
+        .scan_en(scan_en),
         .admit_valid(admit_valid),
         .admit_tag(admit_tag),
+        .admit_request(admit_request),
         .tag_busy(tag_busy),
         .rays_in_flight(rays_in_flight),
         .busy(busy),
         .done_taken(done_taken),
         .tag_release(tag_release),
+        .tag_release_any(tag_release_any),
         .done_pending(done_pending),
         .credit(credit),
         .issue(issue),
@@ -565,6 +571,7 @@ module dmm_top #(
         .done_pending(done_pending),
         .done_taken(done_taken),
         .tag_release(tag_release),
+        .tag_release_any(tag_release_any),
         .resp_valid(resp_out_valid),
         .resp_ready(response_ready),
         .resp_data(resp_data),
