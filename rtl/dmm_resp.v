@@ -100,7 +100,24 @@ module dmm_resp (
         end
     end
 
+    // With no tag pending or staged the next stage is all zeros, and so is the stage. A reset loads
+    // the stage from the pending bits of the cycle before the sequencer's reset took effect, so
+    // the gate also opens in the cycle after a reset to clear what it took.
+    reg  reset_last;
+    wire stage_clock;
+
     always @(posedge clk) begin
+        reset_last <= rst;
+    end
+
+    dmm_clock_gate stage_gate (
+        .clk(clk),
+        .enable((|done_pending) | (|stage_valid) | rst | reset_last),
+        .scan_en(scan_en),
+        .gated_clk(stage_clock)
+    );
+
+    always @(posedge stage_clock) begin
         if (rst) begin
             stage_valid <= 8'd0;
         end else begin
