@@ -22,6 +22,7 @@ unit:
 	tests/unit/run_lane.sh
 	tests/unit/run_project.sh
 	tests/unit/run_resp_regs.sh
+	tests/unit/run_gates.sh
 
 smoke:
 	tests/unit/run_top_smoke.sh

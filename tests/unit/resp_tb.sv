@@ -544,6 +544,31 @@ module resp_tb;
         drain();
         $display("reset in mid-traffic: done");
 
+        // One-cycle core reset with sixteen tags pending: tags 0 to 7 are staged before it, the stage
+        // loads tags 48 to 55 during it, and must be cleared in the first cycle after it.
+        issue_percent = 0;
+        ready_percent = 0;
+        for (int t = 0; t < 64; t = t + 1) state[t] = (t < 8 || (t >= 48 && t < 56)) ? PENDING : IDLE;
+        @(negedge clk);
+        done_pending = 64'h00ff_0000_0000_00ff;
+        @(negedge clk);
+        rst = 1'b1;
+        @(negedge clk);
+        rst = 1'b0;
+        #0.1;
+        if (credit !== 1'b1 || resp_valid !== 1'b0) fail("state after a one-cycle reset");
+        @(negedge clk);
+        #0.1;
+        if (dut.stage_valid !== 8'd0 || dut.stage_high !== 24'd0 || dut.stage_rank !== 24'd0) fail("stage not cleared after a one-cycle reset");
+        state[9] = ACTIVE;
+        lane_beats = 0;
+        issue_now(8'b0000_0011, {8{6'd9, 26'd3}}, 9);
+        ready_percent = 100;
+        wait_cycles(9);
+        if (lane_beats != 1) fail("beat issued after a one-cycle reset not written");
+        drain();
+        $display("one-cycle reset with tags pending: done");
+
         // random traffic with several seeds of resp_ready
         issue_percent = 90;
         ready_percent = 85;

@@ -28,7 +28,8 @@ run() {
     fi
 }
 
-run resp_tb "$ROOT/tests/unit/resp_tb.sv" "$ROOT/rtl/dmm_resp.v" "$ROOT/rtl/dmm_clock_gate.v"
+run resp_tb -DRESP=resp_tb.dut "$ROOT/tests/unit/resp_tb.sv" "$ROOT/tests/unit/gate_check.sv" "$ROOT/rtl/dmm_resp.v" \
+    "$ROOT/rtl/dmm_clock_gate.v"
 run regs_tb "$ROOT/tests/unit/regs_tb.sv" "$ROOT/rtl/dmm_regs.v" "$ROOT/rtl/dmm_clock_gate.v"
 
 exit $status
