@@ -699,20 +699,141 @@ the core in reset while the counters' leaf is asserted. An AXI reset alone
 restores the registers and leaves the core running.
 
 Wide registers that load rarely sit behind clock gates, and every gate's enable
-includes the unit's reset so that a reset reaches each register behind it.
+includes the unit's reset so that a reset reaches each register behind it. The
+table gives each gate's enable without that reset term (the read data register
+takes the AXI reset). Every test enable is scan_en. A gate opens in every cycle
+where a register behind it can take a new value, so gating never changes what
+the registers hold. Where the exact load condition would put a deep cone on the
+enable, the enable is a wider condition that is available early (busy_gate
+takes the offered request before its tag check). Register counts are those of
+the synthesized netlist, where constant bits have been removed.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - Gate
      - Gated registers
      - Enable
+   * - ingest
+     - raw_gate
+     - raw request register (330)
+     - request accepted
+   * - ingest
+     - head_gate
+     - head register (493)
+     - raw register moves to the head
+   * - ingest
+     - ray_gate
+     - admitted ray (394)
+     - head admitted to the projection
+   * - ingest
+     - offset_gate
+     - height offsets (97)
+     - offset_load, window A in phase 1
+   * - projection
+     - pipe_gate
+     - operands, multipliers, exponents, aligners, normalizers, crossings,
+       displacement, segment bounds (1,765)
+     - pipeline advances with a ray in it or starting
+   * - projection
+     - phase2_gate
+     - widen, widen_total (99)
+     - phase 2 with a ray in window B or C
+   * - projection
+     - phase3_gate
+     - width (26)
+     - phase 3 with a ray in window C
+   * - projection
+     - phase4_gate
+     - near crossing, line_offset (111)
+     - phase 4 with a ray in window B or C
+   * - projection
+     - phase5_gate
+     - far crossing (62)
+     - phase 5 with a ray in window B
+   * - projection
+     - phase6_gate
+     - window registers B to D, along_near, error term, whole_origin (464)
+     - phase 6 with a ray in window A, B or C
+   * - projection
+     - row_gate
+     - row fields and tag (195)
+     - row due and the pipeline advances
    * - ray stage
-     - four row entries (198 bits each), table-write register
-     - row accepted into that entry, root in c1
+     - slot[0..3].gate
+     - four row entries (195 each)
+     - row accepted into that entry
+   * - ray stage
+     - write_gate
+     - table-write register (195)
+     - root in c1
+   * - sequencer
+     - busy_gate
+     - busy bit of each tag (64)
+     - request offered (head valid and projection ready), or a beat with a
+       done record accepted
+   * - sequencer
+     - root_gate
+     - waiting bit and done pass of each tag (64 + 192)
+     - root lane cycle in c0, or pass complete
+   * - sequencer
+     - pending_gate
+     - pending bit of each tag (64)
+     - pass complete, or any tag pending
+   * - each lane
+     - row_gate
+     - row register (160)
+     - c3 lane cycle that fetches or takes a root
+   * - lane 0
+     - c2_root_gate, c3_root_gate
+     - root row carried to c3 (157 each)
+     - root taken in c1, root in c2
+   * - each lane
+     - c5_gate
+     - c5 edge sums and parent (336)
+     - lane cycle in c4
+   * - each lane
+     - c6_gate
+     - c6 corner values and parent (262)
+     - lane cycle in c5
    * - compaction
-     - 16 ring slots per set (20 bits each), 8 beat slots
+     - ring[0..15].gate_a, gate_b
+     - 16 ring slots per set (20 each)
      - record written to that slot
+   * - compaction
+     - beat[0..7].gate
+     - 8 beat slots (18 to 20 each)
+     - record in that slot of the beat
+   * - response
+     - entry[0..10].gate
+     - ring entries (172 each)
+     - beat written to that entry
+   * - response
+     - out_gate
+     - output register (172)
+     - output loaded from the ring or bypassed
+   * - response
+     - stage_gate
+     - staged done tags: valid, high and rank (56)
+     - any tag pending or staged, or the cycle after a reset
+   * - registers
+     - counter[0..5].gate
+     - the six counters (32 each)
+     - nonzero increment
+   * - registers
+     - read_gate
+     - read data register (32, axi_clk)
+     - read address accepted
+
+The stage of done tags is loaded during a reset from the pending bits of the
+cycle before, which the sequencer's reset clears at the same edge, so stage_gate
+also opens in the first cycle after a reset and clears it. Registers that load
+in most cycles of the workload (the lane pipeline from c2 to c4, the record
+buffer, the read pointers) and small groups (the compaction tails and commits,
+the response ring pointers) stay on the free-running clock. The compaction
+tails are also kept off any gate because the tail update must close in one
+cycle.
 
 RTL freeze
 ----------
