@@ -838,10 +838,11 @@ cycle.
 RTL freeze
 ----------
 
-The RTL is frozen. Its files have not changed since the first full RTL at
-LANES = 2, and the first whole sign-off pass (the runs from trial synthesis to
-the whole sign-off run, recorded in runs/) called for no RTL change: every
-miss it found lay in the flow, the constraints or the sign-off configuration.
+The RTL was frozen for release 1.0. Its files had not changed since the first
+full RTL at LANES = 2, and the first whole sign-off pass (the runs from trial
+synthesis to the whole sign-off run, recorded in runs/) called for no RTL
+change: every miss it found lay in the flow, the constraints or the sign-off
+configuration.
 From here on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message and in runs/.
 
@@ -863,3 +864,13 @@ by every later run; the outline is drawn by the flow's floorplan stage):
      - 205.63 x 146.88 um (30,203 um2, 544 rows), aspect 1.400
    * - die, with 2.16 um for the pins on each side
      - 209.95 x 151.20 um (31,744 um2)
+
+Release 1.1 changes the RTL once, for clock gating. The workload power of run
+013 showed the sequencer's tag state and the response's stage of done tags on
+the free-running clock while they load in under 10% of the cycles, so four
+gates were added (busy_gate, root_gate, pending_gate and stage_gate in Resets
+and clock gating). The outline of the freeze is kept. Synthesis of that RTL
+(make synth at commit 2bfb43d) gives 59,496 standard cells (9 more), 8,169.6
+um2 by cell footprint (3.6 um2 more) and 87 clock gates in place of 83. The
+cells and macros then fill (8,169.6 + 8,730) / 30,203 = 55.95% of the fixed
+core, against 55.94% for release 1.0.
