@@ -705,7 +705,8 @@ takes the AXI reset). Every test enable is scan_en. A gate opens in every cycle
 where a register behind it can take a new value, so gating never changes what
 the registers hold. Where the exact load condition would put a deep cone on the
 enable, the enable is a wider condition that is available early (busy_gate
-takes the offered request before its tag check). Register counts are those of
+takes the offered request before its tag check, and a done record in the
+output register before resp_ready). Register counts are those of
 the synthesized netlist, where constant bits have been removed.
 
 .. list-table::
@@ -771,8 +772,8 @@ the synthesized netlist, where constant bits have been removed.
    * - sequencer
      - busy_gate
      - busy bit of each tag (64)
-     - request offered (head valid and projection ready), or a beat with a
-       done record accepted
+     - request offered (head valid and projection ready), or a done record in
+       the response's output register
    * - sequencer
      - root_gate
      - waiting bit and done pass of each tag (64 + 192)

@@ -20,7 +20,7 @@ module dmm_resp (
     input  [63:0]  done_pending,
     output [63:0]  done_taken,
     output [63:0]  tag_release,
-    output         tag_release_any,
+    output         done_at_head,
 
     output         resp_valid,
     input          resp_ready,
@@ -336,7 +336,7 @@ module dmm_resp (
     end
 
     assign tag_release = {64{pop}} & release_tags;
-    assign tag_release_any = pop & (|done_slots);
+    assign done_at_head = out_valid & (|done_slots);
     assign count_records = {4{pop}} & records;
     assign count_coarse = {4{pop}} & coarse;
 

@@ -19,7 +19,7 @@ module dmm_sequencer #(
     output         busy,
     input  [63:0]  done_taken,
     input  [63:0]  tag_release,
-    input          tag_release_any,
+    input          done_at_head,
     output [63:0]  done_pending,
 
     input          credit,
@@ -353,17 +353,18 @@ module dmm_sequencer #(
         end
     end
 
-    // A busy bit changes only while a request is offered to the projection or a done record is
-    // accepted, a waiting bit or a done pass only in a root cycle or at a pass end, and a pending
-    // bit only at a pass end or while some tag is pending. The busy gate takes the offer without
-    // its tag check, which keeps the tag mux out of the enable.
+    // A busy bit changes only while a request is offered to the projection or a done record waits
+    // in the response's output register, a waiting bit or a done pass only in a root cycle or at a
+    // pass end, and a pending bit only at a pass end or while some tag is pending. The busy gate
+    // takes the offer without its tag check and the done record without resp_ready, which keeps
+    // the tag mux and the port out of its enable.
     wire busy_clock;
     wire root_clock;
     wire pending_clock;
 
     dmm_clock_gate busy_gate (
         .clk(clk),
-        .enable(admit_request | tag_release_any | rst),
+        .enable(admit_request | done_at_head | rst),
         .scan_en(scan_en),
         .gated_clk(busy_clock)
     );

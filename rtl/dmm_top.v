@@ -272,7 +272,7 @@ module dmm_top #(
 
     // sequencer
     wire [63:0]  tag_release;
-    wire         tag_release_any;
+    wire         done_at_head;
     wire [63:0]  done_taken;
     wire [63:0]  done_pending;
     wire [6:0]   rays_in_flight;
@@ -324,7 +324,7 @@ module dmm_top #(
         .busy(busy),
         .done_taken(done_taken),
         .tag_release(tag_release),
-        .tag_release_any(tag_release_any),
+        .done_at_head(done_at_head),
         .done_pending(done_pending),
         .credit(credit),
         .issue(issue),
@@ -571,7 +571,7 @@ module dmm_top #(
         .done_pending(done_pending),
         .done_taken(done_taken),
         .tag_release(tag_release),
-        .tag_release_any(tag_release_any),
+        .done_at_head(done_at_head),
         .resp_valid(resp_out_valid),
         .resp_ready(response_ready),
         .resp_data(resp_data),
