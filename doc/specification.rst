@@ -871,7 +871,7 @@ Release 1.1 changes the RTL once, for clock gating. The workload power of run
 the free-running clock while they load in under 10% of the cycles, so four
 gates were added (busy_gate, root_gate, pending_gate and stage_gate in Resets
 and clock gating). The outline of the freeze is kept. Synthesis of that RTL
-(make synth at commit 2bfb43d) gives 59,496 standard cells (9 more), 8,169.6
-um2 by cell footprint (3.6 um2 more) and 87 clock gates in place of 83. The
-cells and macros then fill (8,169.6 + 8,730) / 30,203 = 55.95% of the fixed
+(make synth at commit afb2f8a) gives 59,497 standard cells (10 more), 8,169.7
+um2 by cell footprint (3.7 um2 more) and 87 clock gates in place of 83. The
+cells and macros then fill (8,169.7 + 8,730) / 30,203 = 55.95% of the fixed
 core, against 55.94% for release 1.0.
