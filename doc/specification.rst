@@ -699,28 +699,151 @@ the core in reset while the counters' leaf is asserted. An AXI reset alone
 restores the registers and leaves the core running.
 
 Wide registers that load rarely sit behind clock gates, and every gate's enable
-includes the unit's reset so that a reset reaches each register behind it.
+includes the unit's reset so that a reset reaches each register behind it. The
+table gives each gate's enable without that reset term (the read data register
+takes the AXI reset). Every test enable is scan_en. A gate opens in every cycle
+where a register behind it can take a new value, so gating never changes what
+the registers hold. Where the exact load condition would put a deep cone on the
+enable, the enable is a wider condition that is available early (busy_gate
+takes the offered request before its tag check, and a done record in the
+output register before resp_ready). Register counts are those of
+the synthesized netlist, where constant bits have been removed.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - Gate
      - Gated registers
      - Enable
+   * - ingest
+     - raw_gate
+     - raw request register (330)
+     - request accepted
+   * - ingest
+     - head_gate
+     - head register (493)
+     - raw register moves to the head
+   * - ingest
+     - ray_gate
+     - admitted ray (394)
+     - head admitted to the projection
+   * - ingest
+     - offset_gate
+     - height offsets (97)
+     - offset_load, window A in phase 1
+   * - projection
+     - pipe_gate
+     - operands, multipliers, exponents, aligners, normalizers, crossings,
+       displacement, segment bounds (1,765)
+     - pipeline advances with a ray in it or starting
+   * - projection
+     - phase2_gate
+     - widen, widen_total (99)
+     - phase 2 with a ray in window B or C
+   * - projection
+     - phase3_gate
+     - width (26)
+     - phase 3 with a ray in window C
+   * - projection
+     - phase4_gate
+     - near crossing, line_offset (111)
+     - phase 4 with a ray in window B or C
+   * - projection
+     - phase5_gate
+     - far crossing (62)
+     - phase 5 with a ray in window B
+   * - projection
+     - phase6_gate
+     - window registers B to D, along_near, error term, whole_origin (464)
+     - phase 6 with a ray in window A, B or C
+   * - projection
+     - row_gate
+     - row fields and tag (195)
+     - row due and the pipeline advances
    * - ray stage
-     - four row entries (198 bits each), table-write register
-     - row accepted into that entry, root in c1
+     - slot[0..3].gate
+     - four row entries (195 each)
+     - row accepted into that entry
+   * - ray stage
+     - write_gate
+     - table-write register (195)
+     - root in c1
+   * - sequencer
+     - busy_gate
+     - busy bit of each tag (64)
+     - request offered (head valid and projection ready), or a done record in
+       the response's output register
+   * - sequencer
+     - root_gate
+     - waiting bit and done pass of each tag (64 + 192)
+     - root lane cycle in c0, or pass complete
+   * - sequencer
+     - pending_gate
+     - pending bit of each tag (64)
+     - pass complete, or any tag pending
+   * - each lane
+     - row_gate
+     - row register (160)
+     - c3 lane cycle that fetches or takes a root
+   * - lane 0
+     - c2_root_gate, c3_root_gate
+     - root row carried to c3 (157 each)
+     - root taken in c1, root in c2
+   * - each lane
+     - c5_gate
+     - c5 edge sums and parent (336)
+     - lane cycle in c4
+   * - each lane
+     - c6_gate
+     - c6 corner values and parent (262)
+     - lane cycle in c5
    * - compaction
-     - 16 ring slots per set (20 bits each), 8 beat slots
+     - ring[0..15].gate_a, gate_b
+     - 16 ring slots per set (20 each)
      - record written to that slot
+   * - compaction
+     - beat[0..7].gate
+     - 8 beat slots (18 to 20 each)
+     - record in that slot of the beat
+   * - response
+     - entry[0..10].gate
+     - ring entries (172 each)
+     - beat written to that entry
+   * - response
+     - out_gate
+     - output register (172)
+     - output loaded from the ring or bypassed
+   * - response
+     - stage_gate
+     - staged done tags: valid, high and rank (56)
+     - any tag pending or staged, or the cycle after a reset
+   * - registers
+     - counter[0..5].gate
+     - the six counters (32 each)
+     - nonzero increment
+   * - registers
+     - read_gate
+     - read data register (32, axi_clk)
+     - read address accepted
+
+The stage of done tags is loaded during a reset from the pending bits of the
+cycle before, which the sequencer's reset clears at the same edge, so stage_gate
+also opens in the first cycle after a reset and clears it. Registers that load
+in most cycles of the workload (the lane pipeline from c2 to c4, the record
+buffer, the read pointers) and small groups (the compaction tails and commits,
+the response ring pointers) stay on the free-running clock. The compaction
+tails are also kept off any gate because the tail update must close in one
+cycle.
 
 RTL freeze
 ----------
 
-The RTL is frozen. Its files have not changed since the first full RTL at
-LANES = 2, and the first whole sign-off pass (the runs from trial synthesis to
-the whole sign-off run, recorded in runs/) called for no RTL change: every
-miss it found lay in the flow, the constraints or the sign-off configuration.
+The RTL was frozen for release 1.0. Its files had not changed since the first
+full RTL at LANES = 2, and the first whole sign-off pass (the runs from trial
+synthesis to the whole sign-off run, recorded in runs/) called for no RTL
+change: every miss it found lay in the flow, the constraints or the sign-off
+configuration.
 From here on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message and in runs/.
 
@@ -742,3 +865,13 @@ by every later run; the outline is drawn by the flow's floorplan stage):
      - 205.63 x 146.88 um (30,203 um2, 544 rows), aspect 1.400
    * - die, with 2.16 um for the pins on each side
      - 209.95 x 151.20 um (31,744 um2)
+
+Release 1.1 changes the RTL once, for clock gating. The workload power of run
+013 showed the sequencer's tag state and the response's stage of done tags on
+the free-running clock while they load in under 10% of the cycles, so four
+gates were added (busy_gate, root_gate, pending_gate and stage_gate in Resets
+and clock gating). The outline of the freeze is kept. Synthesis of that RTL
+(make synth at commit afb2f8a) gives 59,497 standard cells (10 more), 8,169.7
+um2 by cell footprint (3.7 um2 more) and 87 clock gates in place of 83. The
+cells and macros then fill (8,169.7 + 8,730) / 30,203 = 55.95% of the fixed
+core, against 55.94% for release 1.0.

@@ -20,6 +20,7 @@ module dmm_resp (
     input  [63:0]  done_pending,
     output [63:0]  done_taken,
     output [63:0]  tag_release,
+    output         done_at_head,
 
     output         resp_valid,
     input          resp_ready,
@@ -99,7 +100,24 @@ module dmm_resp (
         end
     end
 
+    // With no tag pending or staged the next stage is all zeros, and so is the stage. A reset loads
+    // the stage from the pending bits of the cycle before the sequencer's reset took effect, so
+    // the gate also opens in the cycle after a reset to clear what it took.
+    reg  reset_last;
+    wire stage_clock;
+
     always @(posedge clk) begin
+        reset_last <= rst;
+    end
+
+    dmm_clock_gate stage_gate (
+        .clk(clk),
+        .enable((|done_pending) | (|stage_valid) | rst | reset_last),
+        .scan_en(scan_en),
+        .gated_clk(stage_clock)
+    );
+
+    always @(posedge stage_clock) begin
         if (rst) begin
             stage_valid <= 8'd0;
         end else begin
@@ -300,6 +318,7 @@ module dmm_resp (
     reg [3:0]  records;
     reg [3:0]  coarse;
     reg [1:0]  kind;
+    reg [7:0]  done_slots;
 
     always @* begin
         release_tags = 64'd0;
@@ -307,6 +326,7 @@ module dmm_resp (
         coarse = 4'd0;
         for (s = 0; s < 8; s = s + 1) begin
             kind = out_data[32 * s + 10 +: 2];
+            done_slots[s] = out_slots[s] & (kind == 2'd2);
             for (k = 0; k < 64; k = k + 1) begin
                 release_tags[k] = release_tags[k] | (out_slots[s] & (kind == 2'd2) & (out_data[32 * s + 26 +: 6] == k[5:0]));
             end
@@ -316,6 +336,7 @@ module dmm_resp (
     end
 
     assign tag_release = {64{pop}} & release_tags;
+    assign done_at_head = out_valid & (|done_slots);
     assign count_records = {4{pop}} & records;
     assign count_coarse = {4{pop}} & coarse;
 
