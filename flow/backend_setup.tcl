@@ -44,9 +44,17 @@ set cts(root_offset) 20.0
 set repair(slew_margin) 10
 set repair(cap_margin) 10
 set repair(setup_margin) 10
+# Against extracted hold at FF (run 009), the placement estimate was within 6.4 ps for 99% of the
+# endpoints and 10.4 ps for 99.9%, and global route's within 19.5 ps for 99.9%, where the SRAM
+# inputs make the tail. 10 ps covers placement's 99th percentile, and the ECO repairs the rest on
+# extracted parasitics.
 set repair(hold_margin) 10
 set repair(hold_buffer_percent) 20
-set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Delay cells for hold, shortest first. The resizer's hold pass keeps only the buffers of the least
+# leaky threshold voltage that it may use, so a delay cell must be RVT to be picked. Offered alone,
+# HB1 beats BUFx2 on delay per area, and the longer cells are sized per path by hold_cells.tcl.
+set repair(delay_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set repair(hold_cells) {HB1xp67_ASAP7_75t_R}
 
 # routing
 set route(layer_adjustment) 0.25
@@ -57,7 +65,8 @@ set route(end_iteration) 64
 set finish(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set finish(physical_cells) {FILLER* TAPCELL*}
 
-# Weak and unscannable cells stay out of every repair.
+# Weak and unscannable cells stay out of every repair. The hold passes lift the mark from their delay
+# cells alone.
 set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # Latency of every register clock pin, without the SRAMs, as min, mean and max in ps for each clock

@@ -18,11 +18,12 @@ repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100 -verbose
 report_slack_summary setup
 
-# The SRAM inputs need about 50 ps of hold at every corner, which the delay cells give with far
-# fewer instances than buffers. The scan hops and SRAM inputs took 12,700 hold buffers here, past
-# the share that the later stages allow, so this pass gets a larger one.
+# hold: one delay cell sized from each path, then the resizer for what is left
+source [file join [file dirname [info script]] hold_cells.tcl]
+report_slack_summary delay_cells
 unset_dont_use $repair(hold_cells)
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent 30 -verbose
+report_buffers
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) -verbose
 set_dont_use $backend_dont_use
 report_slack_summary hold
 

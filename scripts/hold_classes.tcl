@@ -27,16 +27,16 @@ set after [[$after_db getChip] getBlock]
 load_stage $before_path
 set before [ord::get_db_block]
 
-# Hold cells are the instances that repair_timing -hold added: it names them hold<N>. repair_design
-# and setup repair name theirs wire, load_slew, split, rebuffer or clone, and only hold repair may
-# use the HB delay cells.
+# Hold cells are the instances that repair_timing -hold added, which it names hold<N>, and the delay
+# cells of flow/hold_cells.tcl, named hold_delay<N>. repair_design and setup repair name theirs wire,
+# load_slew, split, rebuffer or clone, and only the hold passes may use the HB delay cells.
 set hold_cells {}
 set masters {}
 foreach inst [$after getInsts] {
     set name [$inst getName]
     if {[$before findInst $name] ne "NULL"} continue
     set master [[$inst getMaster] getName]
-    set is_hold [regexp {^hold[0-9]+$} $name]
+    set is_hold [regexp {^hold(_delay)?[0-9]+$} $name]
     if {$is_hold && ![regexp {^(BUF|HB)} $master]} { error "hold_classes: $name is a $master, neither a buffer nor a delay cell" }
     if {!$is_hold && [string match HB* $master]} { error "hold_classes: delay cell $name ($master) is not named as a hold cell" }
     if {$is_hold} {
@@ -57,15 +57,15 @@ if {[info exists env(DMM_REPAIR_LOG)] && $env(DMM_REPAIR_LOG) ne ""} {
     close $file
     set logged 0
     set passes 0
-    foreach {line count} [regexp -all -inline {RSZ-0032\] Inserted ([0-9]+) hold buffers} $log] {
+    foreach {line count} [regexp -all -inline -line {(?:RSZ-0032\] Inserted|^hold cells: inserted) ([0-9]+) (?:hold buffers|delay cells)} $log] {
         incr logged $count
         incr passes
     }
-    if {!$passes} { error "hold_classes: $env(DMM_REPAIR_LOG) has no RSZ-0032 line" }
+    if {!$passes} { error "hold_classes: $env(DMM_REPAIR_LOG) has no RSZ-0032 or delay cell line" }
     if {$logged != $hold_count} {
         error "hold_classes: $env(DMM_REPAIR_LOG) inserted $logged hold buffers, the databases differ by $hold_count"
     }
-    puts "repair log: $logged hold buffers in $passes RSZ-0032 lines, as in the databases"
+    puts "repair log: $logged hold cells in $passes RSZ-0032 and delay cell lines, as in the databases"
 }
 
 # paths in the repaired design
@@ -160,12 +160,28 @@ proc scan_hop_class {driver load} {
     return "scan hop, gated and free branch"
 }
 
-proc endpoint_class {driver_kind driver load_kind load} {
-    if {$driver_kind eq "port"} { return "port input" }
-    set driver_inst [$driver getInst]
-    set driver_master [[$driver_inst getMaster] getName]
-    set driver_pin [[$driver getMTerm] getName]
-    if {$load_kind eq "pin"} {
+# The start of the worst hold path before repair to an endpoint, or through a logic input that a
+# hold cell drives: a port, or the master of its instance
+proc path_start {pin} {
+    set path_end [lindex [find_timing_paths -to $pin -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq ""} {
+        set path_end [lindex [find_timing_paths -through $pin -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1] 0]
+    }
+    if {$path_end eq ""} { error "hold_classes: no hold path through [get_full_name $pin] before repair" }
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} { return port }
+    return [get_property [get_cells -of_objects $start] ref_name]
+}
+
+# A hold cell can sit anywhere on its path: the resizer puts it near the start, hold_cells.tcl next
+# to the capturing pin. So ports and registers are told by the start of the path, and the cell's own
+# driver serves only the scan hops.
+proc endpoint_class {driver_kind driver load_kind load start} {
+    if {$start eq "port"} { return "port input" }
+    if {$load_kind eq "pin" && $driver_kind eq "pin"} {
+        set driver_inst [$driver getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        set driver_pin [[$driver getMTerm] getName]
         set load_inst [$load getInst]
         if {[[$load_inst getMaster] isBlock]} { return "SRAM input" }
         set load_master [[$load_inst getMaster] getName]
@@ -177,19 +193,19 @@ proc endpoint_class {driver_kind driver load_kind load} {
             return [scan_hop_class [$driver_inst getName] [$load_inst getName]]
         }
     }
-    if {[regexp {^(SDF|DFF|DLL)} $driver_master]} { return "functional, from a register output" }
-    return "functional, from logic"
+    if {[regexp {^(SDF|DFF|DLL)} $start]} { return "functional, from a register output" }
+    return "functional, from another start"
 }
 
-# classes of the endpoints below each hold cell
-set endpoint_classes {}
+# endpoints below each hold cell
+set endpoint_terms {}
 set cell_endpoints {}
 dict for {name inst} $hold_cells {
     lassign [original_driver $inst] driver_kind driver
     foreach endpoint [endpoints_below $inst] {
         lassign $endpoint load_kind load
         set pin [term_name $load_kind $load]
-        dict set endpoint_classes $pin [endpoint_class $driver_kind $driver $load_kind $load]
+        dict set endpoint_terms $pin [list $driver_kind $driver $load_kind $load]
         dict lappend cell_endpoints $name $pin
     }
 }
@@ -220,9 +236,11 @@ if {$log ne ""} {
 }
 
 set slacks {}
-foreach pin_name [dict keys $endpoint_classes] {
+set endpoint_classes {}
+dict for {pin_name terms} $endpoint_terms {
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq ""} { error "hold_classes: $pin_name is missing before repair" }
+    dict set endpoint_classes $pin_name [endpoint_class {*}$terms [path_start $pin]]
     sta::redirect_string_begin
     report_slack -scene fast -digits 2 $pin
     set report [sta::redirect_string_end]
@@ -265,7 +283,7 @@ dict for {pin class} $endpoint_classes {
 
 # table
 set order {"scan hop, one leaf buffer" "scan hop, two leaf buffers" "scan hop, gated and free branch"
-    "port input" "SRAM input" "functional, from a register output" "functional, from logic"}
+    "port input" "SRAM input" "functional, from a register output" "functional, from another start"}
 foreach class [dict keys $endpoints] {
     if {$class ni $order} { error "hold_classes: no row for the class '$class'" }
 }
@@ -288,6 +306,7 @@ puts $rule
 
 puts "\nhold cells: $hold_count ([join [lmap {master count} $masters { string cat "$master " $count }] {, }])"
 puts "shared: $shared cells drive endpoints of more than one class and are counted with their worst endpoint"
+puts "class: by the start of each endpoint's worst hold path before repair, scan hops by their two flops"
 puts "endpoints: pins at the end of a chain, through buffers, with a hold slack under $repair(hold_margin) ps before repair"
 puts "slack: hold at the fast corner before repair, with placement parasitics and propagated clocks"
 puts "[file tail $after_path]: $area_line"
