@@ -126,6 +126,21 @@ for {set round 1} {$round <= 2 * [llength $repair(delay_cells)]} {incr round} {
     }
     puts "hold cells: round $round, [dict size $changes] resized, [llength $removed] taken out for setup"
 }
+# A delay cell drives weakly. One that leaves its net over the slew or capacitance limit (a scan
+# enable branch, for one) goes, and repair_timing buffers those paths.
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set weak {}
+foreach {line name} [regexp -all -inline -line {^(hold_delay[0-9]+)/Y\s} $report] {
+    if {[dict exists $delay_cells $name]} { dict set weak $name [dict get $delay_cells $name inst] }
+}
+if {[dict size $weak]} {
+    remove_buffers {*}[dict values $weak]
+    foreach name [dict keys $weak] { dict unset delay_cells $name }
+}
+puts "hold cells: [dict size $weak] taken out for slew or capacitance"
 set_dont_use $backend_dont_use
 estimate_parasitics -placement
 
