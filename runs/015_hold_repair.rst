@@ -6,10 +6,9 @@ and 151 more at global route, every one a BUFx2_ASAP7_75t_R, although the
 stage offered the four HB delay cells. A port input needed 3.5 buffers on
 average and an SRAM input 2. This run repeats the repair stage and global
 route of run 013 on a copy of its 7_scan.odb, with the delay cells that the
-resizer can use and one cell sized from each path. The repair stage ran on
-three threads, twice (the second time at commit e2297a4, which wrote a
-byte-identical 8_repair.odb), and global route ran once on its output.
-Detailed routing, the ECO and sign-off were not run.
+resizer can use and one cell sized from each path. The repair stage and
+global route ran on three threads at commit 01cd86c, on a fresh copy of
+7_scan.odb. Detailed routing, the ECO and sign-off were not run.
 
 Why the HB cells were never picked
 ----------------------------------
@@ -72,10 +71,11 @@ endpoints under the margin, hold_cells.tcl puts one HB1xp67 in front of those
 endpoints, at their centre, so next to the capturing register or SRAM pin. In
 rounds, each cell that still leaves hold under the margin grows one size, and
 a cell that takes setup below the 10 ps margin goes one size back and stays
-there. The repair then offers HB1xp67_ASAP7_75t_R alone to repair_timing
+there. A cell that leaves its net over the slew or capacitance limit is taken
+out again. The repair then offers HB1xp67_ASAP7_75t_R alone to repair_timing
 -hold for what is left, with the stages' buffer share of 20% in place of the
-30% that the 12,720 buffers of run 004 once needed, and global route and the ECO get the same offer
-through repair(hold_cells). The clock tree is not touched, so the port
+30% that the 12,720 buffers of run 004 once needed. Global route and the ECO
+get the same offer through repair(hold_cells). The clock tree is not touched, so the port
 registers keep their clock arrivals and the request arcs of the models and
 the scan hops do not move. From the stage's log::
 
@@ -83,11 +83,17 @@ the scan hops do not move. From the stage's log::
     hold cells: round 1, 653 resized, 0 taken out for setup
     hold cells: round 2, 605 resized, 0 taken out for setup
     hold cells: round 3, 554 resized, 0 taken out for setup
-    hold cells: inserted 1439 delay cells (HB4xp67_ASAP7_75t_R 554, HB3xp67_ASAP7_75t_R 51, HB1xp67_ASAP7_75t_R 786, HB2xp67_ASAP7_75t_R 48)
-    slack delay_cells  fast  setup   288.5 ps  tns       0.0 ps  hold     5.4 ps
+    [INFO RSZ-0026] Removed 2 buffers.
+    hold cells: 2 taken out for slew or capacitance
+    hold cells: inserted 1437 delay cells (HB4xp67_ASAP7_75t_R 554, HB3xp67_ASAP7_75t_R 51, HB1xp67_ASAP7_75t_R 784, HB2xp67_ASAP7_75t_R 48)
+    slack delay_cells  fast  setup   288.5 ps  tns       0.0 ps  hold   -10.9 ps
     HB1xp67_ASAP7_75t_R is the buffer chosen for hold fixing
-    [INFO RSZ-0046] Found 117 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 106 hold buffers.
+    [INFO RSZ-0046] Found 145 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 110 hold buffers.
+
+The first run of the stage had no such check. There one HB1xp67 took 30 SE
+pins of a scan enable branch (839 ps of slew, 41.9 fF on its 23 fF limit) and
+a second left 354 ps of slew, which global route's repair_design mended.
 
 Results
 -------
@@ -120,7 +126,7 @@ pairs, against the table in record 013.
    * - port input
      - 1,323
      - 390
-     - 418
+     - 419
      - 375
    * - SRAM input
      - 904
@@ -130,13 +136,13 @@ pairs, against the table in record 013.
    * - functional, from a register output
      - 1,429
      - 1,295
-     - 594
-     - 658
+     - 595
+     - 659
    * - Total
      - 3,690
      - 2,177
-     - 1,545
-     - 1,569
+     - 1,547
+     - 1,570
 
 Endpoints count the pins below the cells with a hold slack under the margin
 before repair, so a cell near the start of a path counts all of its loads.
@@ -149,16 +155,19 @@ before repair, so a cell near the start of a path counts all of its loads.
      - Run 015
    * - hold cells, repair stage (8_repair.odb)
      - 3,690 BUFx2
-     - 1,545 (892 HB1, 48 HB2, 51 HB3, 554 HB4)
+     - 1,547 (892 HB1, 48 HB2, 51 HB3, 554 HB4, 2 BUFx2)
+   * - hold cell area, repair stage
+     - 269.0 um2
+     - 116.7 um2
    * - hold cells, global route (9_grt.odb)
      - 3,841 BUFx2
-     - 1,681 (1,020 HB1, 48 HB2, 51 HB3, 547 HB4, 15 BUFx2)
+     - 1,683 (1,022 HB1, 48 HB2, 51 HB3, 547 HB4, 15 BUFx2)
    * - hold cell area, global route
      - 280.0 um2
-     - 124.4 um2
+     - 124.5 um2
    * - instances, global route
      - 67,691
-     - 65,540
+     - 65,539
    * - design area after repair
      - 18,591 um2 (62%)
      - 18,438 um2 (61%)
@@ -172,18 +181,22 @@ before repair, so a cell near the start of a path counts all of its loads.
      - 134, 151 cells
      - 139, 136 cells
 
-The 15 BUFx2 at global route are hold cells that its setup repair resized.
+The BUFx2 are hold cells that the resizer resized: two that its hold pass
+sized up for slew or capacitance at the repair stage, and 13 delay cells that
+setup repair changed at global route.
+
 The port inputs now take 1.1 cells each and the SRAM inputs one. HB4xp67 is
 the longest delay cell of the kit (about 45 ps at FF), and 554 cells reached
-it. The resizer's 106 HB1xp67 went on the 117 endpoints left short, and 103
-of them do not sit next to a delay cell, since the resizer buffers nearer the
-start of a path.
+it. The resizer's pass went on the endpoints left short. In the first run of
+the stage 103 of its 106 cells did not sit next to a delay cell, since the
+resizer buffers nearer the start of a path.
 
 axi_clk's mean latency at SS is 267.0 ps after repair and 275.4 ps after
 global route, where run 013 had 272.6 and 281.6 ps. The tree stage gave
-267.3 ps, so in run 013 the legalization after hold repair moved the axi_clk
-root chain by about 5 ps, and here it did not. clk is unchanged. The root
-balance of the next sign-off will therefore differ from run 013's 3.7 ps.
+267.3 ps, so in run 013 something in the repair stage, most likely the
+legalization around its 3,690 buffers, slowed axi_clk by about 5 ps, and here
+it did not. That was not traced. clk is unchanged. The root balance of the
+next sign-off will therefore differ from run 013's 3.7 ps.
 
 Hold margin
 -----------
@@ -206,6 +219,9 @@ the port skew as sign-off measures it are open. The slacks above are
 estimates. The four-cell variant of the resizer's offer was not run as a
 stage. The setup branch of hold_cells.tcl did not act here. It was tried once
 in a session on 7_scan.odb with a 300 ps setup margin, where it took 46 cells
-out in its first round (RSZ-0026), and the rest settled in four rounds. The SRAM clock that trails its launching registers at FF comes from the
-tree stage and was not changed here. doc/backend.rst and the README still say
-that the repair uses a 9 ps margin and never picks an HB cell.
+out in its first round (RSZ-0026), and the rest settled in four rounds. The
+SRAM clock that trails its launching registers at FF comes from the tree stage
+and was not changed here. doc/backend.rst still gives a 9 ps margin and says
+that the repair never picks an HB cell, and the README still lists the
+BUFx2-only repair and a hold-margin comment in flow/settings.tcl that is no
+longer there.
