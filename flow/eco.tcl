@@ -23,9 +23,15 @@ read_constraints $root/constraints/dmm_flow.sdc
 report_clock_tree
 report_slack_summary routed
 
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $::corners] {
-    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
+# Worst setup at SS and worst hold over the corners, which is FF's
+proc worst_slacks {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $::corners] {
+        sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
+    return [list $setup $hold]
+}
+lassign [worst_slacks] setup hold
+
 # The router's last count stands in its report beside the database.
 set violations 0
 if {[file exists $reports/10_drt.drc.rpt]} {
@@ -35,7 +41,14 @@ if {[file exists $reports/10_drt.drc.rpt]} {
 }
 puts [format "eco input: setup %.1f ps, hold %.1f ps, %d router violations" $setup $hold $violations]
 
-if {$setup < 0 || $hold < 0} {
+# Slack floors of the release in ps, on this stage's own extraction
+set eco(setup_floor) 10.0
+set eco(hold_floor) 2.0
+# The repair aims 1 ps above each floor, because the ECO's extraction agreed with sign-off's within
+# 0.1 ps (runs 009 and 013) and a hold cell moves its endpoint by 10 ps or more at FF.
+set eco(floor_margin) 1.0
+
+if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor)} {
     # Only new and resized cells may move, so every other cell is locked around the legalizer.
     set before {}
     foreach inst [$block getInsts] {
@@ -44,13 +57,21 @@ if {$setup < 0 || $hold < 0} {
     }
 
     global_route -start_incremental
-    repair_timing -setup -setup_margin $repair(setup_margin) -verbose
-    unset_dont_use $repair(hold_cells)
-    # The routed parasitics read here agreed with sign-off's within a picosecond, so the ECO repairs
-    # hold with a small margin only. With the stages' 10 ps it touched 621 nets, and routing them
-    # again stopped on a pin with no access point (DRT-1231).
-    repair_timing -hold -hold_margin 3 -verbose
-    set_dont_use $backend_dont_use
+    set setup_target [expr {$eco(setup_floor) + $eco(floor_margin)}]
+    set hold_target [expr {$eco(hold_floor) + $eco(floor_margin)}]
+    if {$setup < $eco(setup_floor)} {
+        repair_timing -setup -setup_margin $setup_target -verbose
+        lassign [worst_slacks] setup hold
+    }
+
+    # Hold goes only to its floor and margin, to keep the patch small. With the stages' 10 ps the ECO
+    # touched 621 nets, and routing them again stopped on a pin with no access point (DRT-1231). The
+    # hold cells are offered as in the repair stages, and setup is kept at its target.
+    if {$hold < $eco(hold_floor)} {
+        unset_dont_use $repair(hold_cells)
+        repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -verbose
+        set_dont_use $backend_dont_use
+    }
 
     # New cells keep a site free on either side, so that they take no pin access from their neighbours.
     set added {}
@@ -62,6 +83,8 @@ if {$setup < 0 || $hold < 0} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
+    puts "eco: [llength $added] new cells"
+    report_slack_summary repaired
 
     # The wires of every net on a new, moved or resized cell go, so that the router draws them again.
     set touched {}
@@ -96,4 +119,8 @@ if {$violations != 0} {
 
 report_clock_tree
 report_slack_summary eco
+lassign [worst_slacks] setup hold
+set result [expr {$setup < $eco(setup_floor) || $hold < $eco(hold_floor) ? "missed" : "met"}]
+puts [format "eco result: setup %.1f ps, hold %.1f ps, floors %.1f and %.1f ps %s" \
+    $setup $hold $eco(setup_floor) $eco(hold_floor) $result]
 write_stage_reports 11_eco
