@@ -64,9 +64,9 @@ if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor)} {
         lassign [worst_slacks] setup hold
     }
 
-    # Hold goes only to its floor and margin, to keep the patch small. With the stages' 10 ps the ECO
-    # touched 621 nets, and routing them again stopped on a pin with no access point (DRT-1231). The
-    # hold cells are offered as in the repair stages, and setup is kept at its target.
+    # Hold goes only to its floor and margin, so that the patch stays small (with the stages' 10 ps
+    # the ECO of run 009 touched 621 nets). The hold cells are offered as in the repair stages, and
+    # setup is kept at its target.
     if {$hold < $eco(hold_floor)} {
         unset_dont_use $repair(hold_cells)
         repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -verbose
