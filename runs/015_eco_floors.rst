@@ -45,10 +45,11 @@ The stage ran on a copy of run 013's build/pnr/10_drt.odb on three threads::
     slack repaired     fast  setup   284.9 ps  tns       0.0 ps  hold     3.6 ps
     eco: 2 nets to route again
 
-The routed figures equal run 013's ECO and sign-off. Setup was above its floor,
-so no setup repair ran. The hold repair put one buffer on the path from
-second_lane.lane1.c6_parent[16] to second_lane.lane1.result_parent[16], and
-the worst hold on the repair's estimate moved to the next endpoint, an SRAM
+The routed figures equal those of run 013's ECO, whose setup at SS and hold at
+FF equal sign-off's. Setup was above its floor, so no setup repair ran. The
+hold repair put one buffer in for the endpoint
+second_lane.lane1.result_parent[16] (its path starts at c6_parent[16] in run
+013's report), and the worst hold on the repair's estimate moved to the next endpoint, an SRAM
 input at +3.6 ps.
 
 The router then stopped in its first iteration, after 20 minutes of pin
