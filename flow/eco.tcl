@@ -107,8 +107,35 @@ if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor)} {
     set violations -1
 }
 
+# The router can stop early with DRT-1231 on a pin that the patch did not touch, whose access point
+# from the first routing it no longer finds. Every net on that pin's cell loses its wires and goes
+# through the incremental global route again, and the router starts over, three times at most.
+proc route_patch {attempts} {
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        if {![catch {detailed_route -droute_end_iter $::route(end_iteration) -output_drc $::reports/11_eco.drc.rpt -verbose 1} message]} {
+            return
+        }
+        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} { error $message }
+        set inst_name [regsub {/[^/]+$} $pin {}]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "DRT-1231 on $pin, whose cell is not in the block" }
+        puts "eco: route attempt $attempt stopped on $pin, routing the nets of $inst_name again"
+        global_route -start_incremental
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        global_connect
+    }
+    error "the patch did not route in $attempts attempts"
+}
+
 if {$violations != 0} {
-    detailed_route -droute_end_iter $route(end_iteration) -output_drc $reports/11_eco.drc.rpt -verbose 1
+    route_patch 3
     puts "router violations [detailed_route_num_drvs]"
     if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
     write_db $::env(DMM_OUTPUT)
