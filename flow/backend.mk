@@ -30,7 +30,7 @@ $(PNR)/7_scan.odb: $(FLOW)/scan_order.tcl $(FLOW)/netlist.tcl $(BACKEND_TCL) $(B
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 repair: $(PNR)/8_repair.odb
-$(PNR)/8_repair.odb: $(FLOW)/repair_timing.tcl $(FLOW)/hold_cells.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/7_scan.odb
+$(PNR)/8_repair.odb: $(FLOW)/repair_timing.tcl $(FLOW)/flop_vt.tcl $(FLOW)/hold_cells.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/7_scan.odb
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 global_route: $(PNR)/9_grt.odb

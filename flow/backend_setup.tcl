@@ -44,6 +44,9 @@ set cts(root_offset) 20.0
 set repair(slew_margin) 10
 set repair(cap_margin) 10
 set repair(setup_margin) 10
+# setup slack that a register needs at each pin to go from LVT to RVT (27 ps of clock to output
+# and 8 ps of setup at SS, with room for the derate and for heavier loads)
+set repair(flop_vt_slack) 50
 # Against extracted hold at FF (run 009), the placement estimate was within 6.4 ps for 99% of the
 # endpoints and 10.4 ps for 99.9%, and global route's within 19.5 ps for 99.9%, where the SRAM
 # inputs make the tail. 10 ps covers placement's 99th percentile, and the ECO repairs the rest on

@@ -15,6 +15,12 @@ report_slack_summary tree
 # slew and capacitance on the new tree and its loads
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 
+# registers to RVT where their slack allows, ahead of setup repair, which takes care of the few
+# paths between two swapped registers that lose their margin
+source [file join [file dirname [info script]] flop_vt.tcl]
+swap_registers_to_rvt $repair(flop_vt_slack)
+report_slack_summary flop_vt
+
 repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100 -verbose
 report_slack_summary setup
 
