@@ -28,6 +28,11 @@ proc set_clock_wire_model {} {
 # clock tree
 set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(buffers) {BUFx12_ASAP7_75t_SL}
+# Left to itself the tree builder chose ten registers a leaf and a BUFx12 for them (1,037 leaves in
+# run 013). A BUFx8 LVT drives 30 registers within 40 um at 35 to 50 ps of slew at SS (run 015).
+set cts(leaf_buffer) BUFx8_ASAP7_75t_L
+set cts(cluster_size) 30
+set cts(cluster_diameter) 40
 set cts(balance_buffer) BUFx2_ASAP7_75t_L
 set cts(sram_buffer) BUFx12_ASAP7_75t_SL
 set cts(sram_lead) 30.0

@@ -18,9 +18,12 @@ foreach inst [$block getInsts] {
 }
 
 # tree
+# No dummy loads: they only evened out the leaf loads for the builder (769 inverters in run 013), and
+# the leaf balance below evens out the latencies.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable \
-    -repair_clock_nets -apply_ndr none
+    -sink_clustering_buffer $cts(leaf_buffer) -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 
 
 # Walk a clock net down through buffers and inverters: the register clock pins below it, the clock

@@ -1,0 +1,222 @@
+Run 015: leaf clustering and dummy loads in the clock tree (draft)
+=================================================================
+
+Release 1.0 spent 7.8 mW of the macro's own 24.1 mW on clock cells, with 1,736
+clock buffers on clk for 10,878 register clock pins, one for every six sinks.
+This run rebuilds the tree stage of release 1.0 (run 013, commit f5c7372) on its
+placed database 6_dpl.odb and carries it through scan ordering and repair. The
+stages after repair were not run, so every figure here rests on placement
+parasitics and is an estimate.
+
+Diagnosis
+---------
+
+The tree builder picks its own clustering when neither a size nor a diameter is
+given, and for most trees it settled on ten registers per leaf, each leaf a
+BUFx12 SLVT (the only cell in its list). Run 013's log for the largest gated
+tree::
+
+    [INFO CTS-0206] Best clustering solution was found from clustering size of 10 and clustering diameter of 50.
+    [INFO CTS-0019]  Total number of sinks after clustering: 159.
+    [INFO CTS-0100]  Leaf buffers 159
+    [INFO CTS-0207]  Dummy loads inserted 143
+
+Run 013's 597 BUFx12 leaves drove 2 to 24 registers (mostly 10 to 13) at 15 to
+25 ps of slew at SS, far below the 60 ps that sign-off allows at TT. Each leaf
+also got a dummy load inverter (769 in all) to even out the leaf loads for the
+builder's own balance. The leaf balance of cts.tcl then added 339 BUFx2 to the
+early leaves.
+
+The trees under 200 registers are not clustered at all (the builder's fixed
+threshold). Their H-tree stops at 15 sinks and its buffers are the root buffer,
+so the 440 leaves of the resp, ray_stage, row, bypass, counter and compact
+trees are BUFx16f SLVT for 5 to 25 registers each. These trees are gated and
+toggle rarely on the workload, so the 440 leaves take only 0.67 mW.
+
+Fix
+---
+
+cts.tcl now gives the builder a cluster of at most 30 registers within 40 um,
+drives each with a BUFx8 LVT (-sink_clustering_buffer), and leaves the dummy
+loads out (-dont_use_dummy_load). The tree buffers, the root buffer, the leaf
+balance, the SRAM chains and the root balance are unchanged. The log of the
+tree stage::
+
+    [INFO CTS-0051] Sink buffer is BUFx8_ASAP7_75t_L.
+    [INFO CTS-0204] A clustering solution was found from clustering size of 30 and clustering diameter of 40.
+    [INFO CTS-0019]  Total number of sinks after clustering: 59.
+    late branches pass 1: 4 delay buffers removed
+    leaf balance pass 1: 131 buffers
+    leaf balance pass 2: 55 buffers
+    root balance: 9 buffers in, 1 out, roots -3.7 ps apart beyond the offset
+    clock clk      slow   10878 sinks  latency min  287.2 mean  302.8 max  318.0 ps  skew  30.8 ps
+
+Of the 205 BUFx8 leaves, 167 carry 30 registers, most at 35 to 44 ps of slew at SS
+and none above 51 ps.
+The leaf balance needs 186 buffers instead of 339, since fewer and larger
+leaves differ less in latency.
+
+Results
+-------
+
+Buffer counts are those on the clk tree (walked from the port through buffers
+and clock gates). Power is workload power at TT, estimated the same way on both
+databases: OpenSTA with the TT libraries, placement parasitics, sign-off's
+activity file of run 013 for the registers and ports, and every clock buffer
+given the activity of the gate or port at the root of its branch. On run 013's
+8_repair.odb this gives 24.16 mW for the standard cells and 7.84 mW for the
+clock cells, against sign-off's 24.1 and 7.8 mW.
+
+.. list-table:: Clock cells by kind, 8_repair.odb, power at TT
+   :header-rows: 1
+
+   * - Kind
+     - Run 013 cells
+     - Run 013 mW
+     - Run 015 cells
+     - Run 015 mW
+   * - leaf buffers BUFx12 SLVT
+     - 597
+     - 4.23
+     - 56
+     - 0.09
+   * - leaf buffers BUFx8 LVT
+     - 0
+     - 0
+     - 205
+     - 1.70
+   * - leaf buffers BUFx16f SLVT, trees under 200 registers
+     - 440
+     - 0.69
+     - 440
+     - 0.67
+   * - tree buffers (BUFx12, BUFx16f, and BUFx8 to the clock gates)
+     - 311
+     - 1.49
+     - 285
+     - 1.02
+   * - delay buffers of the builder (BUFx16f)
+     - 33
+     - 0.43
+     - 38
+     - 0.49
+   * - leaf balance (BUFx2 LVT)
+     - 339
+     - 0.29
+     - 186
+     - 0.12
+   * - SRAM chains (BUFx12 SLVT)
+     - 30
+     - 0.48
+     - 30
+     - 0.48
+   * - dummy loads
+     - 769
+     - 0.23
+     - 0
+     - 0
+   * - clock cells in all (both clocks)
+     - 2,526
+     - 7.84
+     - 1,248
+     - 4.56
+   * - clock buffers on clk, dummy loads apart
+     - 1,736
+     - 
+     - 1,226
+     - 
+   * - registers (clock pins included)
+     - 10,931
+     - 7.85
+     - 10,931
+     - 7.88
+   * - standard cells in all
+     - 
+     - 24.16
+     - 
+     - 20.95
+
+.. list-table:: Timing, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Run 013
+     - Run 015
+   * - clk latency at the tree stage, SS (min, mean, max, skew)
+     - 276.1, 291.0, 308.7, 32.5 ps
+     - 287.2, 302.8, 318.0, 30.8 ps
+   * - scripts/check_clocks.tcl on 8_repair.odb, clk insertion max, skew
+     - 331.9, 34.0 ps
+     - 343.1, 34.2 ps
+   * - same, clk mean against axi_clk's (extraction takes about 20 ps off)
+     - +20.3 ps
+     - +12.6 ps
+   * - SRAM clock pins, same check
+     - 274.3 to 307.7 ps
+     - 293.0 to 316.5 ps
+   * - setup at SS after repair
+     - +10.9 ps
+     - +11.3 ps
+   * - hold at FF after repair
+     - +9.1 ps
+     - +9.1 ps
+   * - hold endpoints, hold buffers
+     - 1,538, 3,690
+     - 1,448, 3,721
+   * - enable setup, project.pipe_gate, resp.entry[0].gate (8_repair.odb)
+     - +23.9, +14.4 ps
+     - +24.3, +12.4 ps
+   * - SLVT share of the standard cells
+     - 10.2%
+     - 8.9%
+
+Hold cells by class (scripts/hold_classes.tcl, 7_scan against 8_repair)::
+
+    Class                               Run 013     Run 015
+    scan hop, one or two leaf buffers        29          13
+    scan hop, gated and free branch           5           4
+    port input                             1309        1195
+    SRAM input                              904         920
+    functional, from a register output     1323        1425
+    functional, from logic                  120         164
+    Total                                  3690        3721
+
+The clock cells take 3.28 mW less (42%), and the standard cells 3.21 mW less
+(13%), since the registers' clock pins see slower edges (+0.04 mW) and the
+repair added 31 more hold buffers. There are 510 fewer buffers on clk (29%),
+so the target of a quarter fewer is met. The insertion delay rose by about
+10 ps because each leaf now drives three times the load. The hold buffers grew
+by 0.8% although the endpoints fell by 90; the functional pairs took 102 more,
+which the hold work should settle with its own classes.
+
+Tries that were not kept
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change on top of the fix
+     - Result
+   * - root buffer BUFx8 LVT, which the builder also uses for its delay
+       buffers and for the leaves of the small trees
+     - stopped at the tree stage: clk 263 to 369 ps before the leaf
+       balance, which then added 557 buffers
+   * - the two SRAMs of a bank pair on one chain of two buffers
+     - the shared buffer was legalized 32 um below the banks and drove both
+       pins at 172 ps of slew, so the SRAM clocks came in at 330 ps and the
+       repair took 4,671 hold buffers (1,510 at SRAM inputs)
+   * - every leaf sized from its load to 45 ps of slew (BUFx4, BUFx6f, BUFx8
+       LVT), and the delay buffers to 25 ps within SLVT
+     - clock cells 3.84 mW, 3,485 hold buffers, but the chain of BUFx4f
+       delay buffers at the clk root came in later than the BUFx16f chain,
+       and check_clocks read 359.6 ps of clk insertion, past the limit
+
+Open
+----
+
+The leaves of the trees under 200 registers (440 BUFx16f) and the 38 delay
+buffers are the root buffer's size. Sizing them down costs latency, which the
+balance passes do not give back. That needs the delay to be measured and kept
+per branch. The SRAM chains are as in 1.0. Global route, the ECO, extraction
+and sign-off were not run on this tree, so the insertion and root figures
+after extraction are not known.
