@@ -1,12 +1,14 @@
 Run 015: leaf clustering and dummy loads in the clock tree (draft)
-=================================================================
+==================================================================
 
 Release 1.0 spent 7.8 mW of the macro's own 24.1 mW on clock cells, with 1,736
 clock buffers on clk for 10,878 register clock pins, one for every six sinks.
 This run rebuilds the tree stage of release 1.0 (run 013, commit f5c7372) on its
 placed database 6_dpl.odb and carries it through scan ordering and repair. The
 stages after repair were not run, so every figure here rests on placement
-parasitics and is an estimate.
+parasitics and is an estimate. The tree stage ran with four threads, scan
+ordering and repair with one; a second start of the tree stage at four threads
+gave the same tree, line for line, up to the SRAM step.
 
 Diagnosis
 ---------
@@ -31,7 +33,7 @@ The trees under 200 registers are not clustered at all (the builder's fixed
 threshold). Their H-tree stops at 15 sinks and its buffers are the root buffer,
 so the 440 leaves of the resp, ray_stage, row, bypass, counter and compact
 trees are BUFx16f SLVT for 5 to 25 registers each. These trees are gated and
-toggle rarely on the workload, so the 440 leaves take only 0.67 mW.
+toggle rarely on the workload, so the 440 leaves took only 0.69 mW.
 
 Fix
 ---
@@ -51,10 +53,9 @@ tree stage::
     root balance: 9 buffers in, 1 out, roots -3.7 ps apart beyond the offset
     clock clk      slow   10878 sinks  latency min  287.2 mean  302.8 max  318.0 ps  skew  30.8 ps
 
-Of the 205 BUFx8 leaves, 167 carry 30 registers, most at 35 to 44 ps of slew at SS
-and none above 51 ps.
-The leaf balance needs 186 buffers instead of 339, since fewer and larger
-leaves differ less in latency.
+Of the 205 BUFx8 leaves, 167 carry 30 registers, most at 35 to 44 ps of slew
+at SS and none above 51 ps. The leaf balance needs 186 buffers instead of 339,
+since there are fewer leaves to even out.
 
 Results
 -------
@@ -181,9 +182,9 @@ Hold cells by class (scripts/hold_classes.tcl, 7_scan against 8_repair)::
     functional, from logic                  120         164
     Total                                  3690        3721
 
-The clock cells take 3.28 mW less (42%), and the standard cells 3.21 mW less
-(13%), since the registers' clock pins see slower edges (+0.04 mW) and the
-repair added 31 more hold buffers. There are 510 fewer buffers on clk (29%),
+The clock cells take 3.28 mW less (42%) and the standard cells 3.21 mW less
+(13%). The registers gain 0.04 mW from the slower edges at their clock pins,
+and the repair added 31 more hold buffers. There are 510 fewer buffers on clk (29%),
 so the target of a quarter fewer is met. The insertion delay rose by about
 10 ps because each leaf now drives three times the load. The hold buffers grew
 by 0.8% although the endpoints fell by 90; the functional pairs took 102 more,
@@ -205,6 +206,13 @@ Tries that were not kept
      - the shared buffer was legalized 32 um below the banks and drove both
        pins at 172 ps of slew, so the SRAM clocks came in at 330 ps and the
        repair took 4,671 hold buffers (1,510 at SRAM inputs)
+   * - the BUFx16f and BUFx12 leaves (mostly on the trees under 200
+       registers) sized down within SLVT to 30 ps of slew at SS: 474 BUFx6f,
+       20 BUFx12, 1 BUFx16f
+     - tree stage as in the kept run (287.3 to 320.2 ps, skew 32.9 ps), clock
+       cells 4.20 mW, standard cells 20.59 mW, setup +10.8 ps, hold +9.3 ps,
+       check_clocks 345.0 ps; but 3,840 hold buffers (SRAM inputs 974,
+       functional 1,439), 150 more than run 013, so not kept
    * - every leaf sized from its load to 45 ps of slew (BUFx4, BUFx6f, BUFx8
        LVT), and the delay buffers to 25 ps within SLVT
      - clock cells 3.84 mW, 3,485 hold buffers, but the chain of BUFx4f
@@ -215,8 +223,11 @@ Open
 ----
 
 The leaves of the trees under 200 registers (440 BUFx16f) and the 38 delay
-buffers are the root buffer's size. Sizing them down costs latency, which the
-balance passes do not give back. That needs the delay to be measured and kept
-per branch. The SRAM chains are as in 1.0. Global route, the ECO, extraction
-and sign-off were not run on this tree, so the insertion and root figures
-after extraction are not known.
+buffers keep the root buffer's size. Sizing those leaves down within SLVT
+saves a further 0.36 mW at no cost in latency but took 150 more hold buffers,
+so it is worth trying again together with the hold work. Sizing to LVT, or
+sizing the delay buffers, costs latency that the balance passes do not give
+back, so the delay of each branch would have to be measured and kept. The SRAM
+chains are as in 1.0. Global route, the ECO, extraction and sign-off were not
+run on this tree, so the insertion and root figures after extraction are not
+known.
