@@ -7,8 +7,8 @@ This run rebuilds the tree stage of release 1.0 (run 013, commit f5c7372) on its
 placed database 6_dpl.odb and carries it through scan ordering and repair. The
 stages after repair were not run, so every figure here rests on placement
 parasitics and is an estimate. The tree stage ran with four threads, scan
-ordering and repair with one; a second start of the tree stage at four threads
-gave the same tree, line for line, up to the SRAM step.
+ordering and repair with one. The committed scripts, run again at the tree
+stage with five threads, gave the same log line for line.
 
 Diagnosis
 ---------
@@ -152,9 +152,9 @@ clock cells, against sign-off's 24.1 and 7.8 mW.
    * - same, clk mean against axi_clk's (extraction takes about 20 ps off)
      - +20.3 ps
      - +12.6 ps
-   * - SRAM clock pins, same check
-     - 274.3 to 307.7 ps
-     - 293.0 to 316.5 ps
+   * - SRAM clock pins, same check (register mean)
+     - 274.3 to 307.7 ps (313.8 ps)
+     - 293.0 to 316.5 ps (326.4 ps)
    * - setup at SS after repair
      - +10.9 ps
      - +11.3 ps
