@@ -29,6 +29,8 @@ proc swap_registers_to_rvt {required_slack} {
         regsub {_L$} [[$inst getMaster] getName] _R twin
         $inst swapMaster [$db findMaster $twin]
     }
+    # The swaps bypass the resizer, so its wire estimate is made again in full (EST-0104 otherwise).
+    estimate_parasitics -placement
     puts [format "flop vt: %d registers to RVT, %d kept with less than %.0f ps of setup slack" \
         [llength $chosen] $kept $required_slack]
 }
