@@ -34,7 +34,7 @@ $(PNR)/8_repair.odb: $(FLOW)/repair_timing.tcl $(FLOW)/flop_vt.tcl $(FLOW)/hold_
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 global_route: $(PNR)/9_grt.odb
-$(PNR)/9_grt.odb: $(FLOW)/global_route.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/8_repair.odb
+$(PNR)/9_grt.odb: $(FLOW)/global_route.tcl $(FLOW)/legalize.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/8_repair.odb
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 detail_route: $(PNR)/10_drt.odb
@@ -42,7 +42,7 @@ $(PNR)/10_drt.odb: $(FLOW)/detail_route.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 eco: $(PNR)/11_eco.odb
-$(PNR)/11_eco.odb: $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/10_drt.odb
+$(PNR)/11_eco.odb: $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/legalize.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/10_drt.odb
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 # fill, the final database, its DEF and netlist

@@ -79,6 +79,8 @@ if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor)} {
         if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
     }
     if {[llength $added]} { set_placement_padding -instances [get_cells $added] -left 1 -right 1 }
+    source [file join [file dirname [info script]] legalize.tcl]
+    move_cells_off_macros $floorplan(macro_halo)
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -112,10 +114,12 @@ if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor)} {
 # through the incremental global route again, and the router starts over, three times at most.
 proc route_patch {attempts} {
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        if {![catch {detailed_route -droute_end_iter $::route(end_iteration) -output_drc $::reports/11_eco.drc.rpt -verbose 1} message]} {
-            return
-        }
-        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} { error $message }
+        # The error carries only its code, so the pin is read from the router's own lines.
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter $::route(end_iteration) -output_drc $::reports/11_eco.drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} { error $message }
         set inst_name [regsub {/[^/]+$} $pin {}]
         set inst [[ord::get_db_block] findInst $inst_name]
         if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]] }

@@ -24,6 +24,8 @@ unset_dont_use $repair(hold_cells)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) -verbose
 set_dont_use $backend_dont_use
 global_route -start_incremental
+source [file join [file dirname [info script]] legalize.tcl]
+move_cells_off_macros $floorplan(macro_halo)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_grt.incremental.congestion.rpt
 check_placement -verbose
