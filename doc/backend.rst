@@ -56,7 +56,13 @@ Clock trees
 -----------
 
 Both trees start at their own south pins and are built from SLVT buffers
-(BUFx12, with a BUFx16f at each root). The tree builder puts macros on a tree
+(BUFx12, with a BUFx16f at each root). The builder clusters up to 30 registers
+within 40 um on one BUFx8 LVT leaf buffer and adds no dummy loads. Left to its
+defaults it chose about ten registers per BUFx12 SLVT leaf and evened out its
+leaf loads with 769 dummy inverters, and the leaf buffers alone took 4.4 mW of
+the workload's power (runs/015_power_baseline.rst and
+runs/015_clock_tree.rst). Trees under 200 registers, those of most clock gates,
+are not clustered by the builder, and their leaves are root buffers. The tree builder puts macros on a tree
 of their own, which clocks the SRAMs well ahead of the registers that feed
 them, so the SRAM clock pins are taken off before the tree is built and
 connected again afterwards, once the register tree is balanced. The registers
@@ -117,31 +123,51 @@ hops join two flops on one leaf buffer, and 34 hold cells sit on scan hops.
 Repair and routing
 ------------------
 
-Repair after the tree fixes slew and capacitance with 10% margins, then setup
-at the slow corner with a 10 ps margin on top of the 30 ps uncertainty and the
-5% derates, then hold at both corners with a 9 ps margin. On run 009 the gap
-between the placement estimate and extracted hold at FF, over the endpoints
-within 40 ps, was at most 6.4 ps for 99% of them and 10.4 ps for 99.9%
-(scripts/hold_slacks.tcl and scripts/hold_gap.py); at global route the SRAM
-data inputs push the 99.9th percentile to 19.5 ps. The ECO repairs what the
-margin leaves. Hold repair may use
-the HB delay cells, which the rest of the flow bars with the other weak cells,
-because the SRAM data inputs need about 50 ps of hold each. The repair has
-never picked one, and every hold cell so far is a BUFx2.
+Repair after the tree fixes slew and capacitance with 10% margins. It then
+moves every LVT scan flop to its RVT twin where the setup slack at each of its
+pins is at least 50 ps (flow/flop_vt.tcl). The RVT flop takes about 15% less
+power on each clock edge, and its clock-to-output is about 27 ps longer at SS
+and its setup 8 ps longer, so 50 ps leaves room for both and for the derate.
+The slower output also helps hold on every path that the flop launches. Setup
+is then repaired at the slow corner with a 10 ps margin on top of the 30 ps
+uncertainty and the 5% derates, which takes care of the few paths between two
+swapped flops that lose their margin.
+
+Hold is repaired at its cause, one delay cell for each endpoint under the
+10 ps margin at FF (flow/hold_cells.tcl). The cell goes next to the capturing
+pin, starts as HB1xp67 and grows one size a round, up to HB4xp67, until hold
+meets the margin, and steps back a size where setup would drop under its own.
+Port inputs keep their capturing registers on the tree as built, so the port
+skew, the request arcs of the models and the scan hops do not move. The
+resizer then repairs what is left with HB1xp67. Its hold pass keeps only the
+buffers of the least leaky threshold voltage that are usable, which is RVT
+here, so the HB cells must be offered in RVT: in release 1.0 they were offered
+in LVT and every hold cell was a BUFx2 (runs/015_hold_repair.rst). The 10 ps
+margin covers the gap between the placement estimate and extracted hold at FF
+for 99% of the endpoints on run 009 (6.4 ps; 10.4 ps for 99.9%;
+scripts/hold_slacks.tcl and scripts/hold_gap.py). At global route the SRAM
+data inputs push the 99.9th percentile to 19.5 ps, and the ECO repairs what the
+margin leaves.
 
 Signals route on M2 to M7 and clocks on M4 to M7, with the global router's
 capacity reduced by 25% on every layer. M8 and M9 carry the power mesh only.
 Timing is repaired again on the global-route parasitics, and only the nets
-that the legalizer moved are routed again. ASAP7's technology LEF has no
+that the legalizer moved are routed again. Repair can put a repeater on a
+Steiner point over a bank, further from a free row than the legalizer looks,
+so every new cell inside a macro's halo is first moved just past its nearest
+edge (flow/legalize.tcl). ASAP7's technology LEF has no
 antenna rules, so the antenna check finds nothing to repair. Detailed routing
 runs on eight threads. The ECO stage reads the routed parasitics at sign-off's
 three corners (SS, TT and FF), extracted with the kit's cut resistances as
-sign-off's extraction sets them, and repairs and routes again only when setup,
-hold or the router's count is not clean. In run 013 it found setup +11.7 ps and
-hold +1.9 ps, as sign-off did, and left the database as it was. The extraction runs in a session of its own, because
-extract_parasitics drops the router's patches from the database in memory and
-a detailed route after it stopped on broken connections. When it repairs, the
-ECO adds a 3 ps hold margin and pads each new cell by a site on either side. Fillers go in after routing because they carry
+sign-off's extraction sets them. It repairs when setup at SS is under 10 ps or
+hold at FF under 2 ps, the release's floors, each to its floor plus 1 ps, and
+pads each new cell by a site on either side. The extraction runs in a session
+of its own, because extract_parasitics drops the router's patches from the
+database in memory and a detailed route after it stopped on broken
+connections. On run 013's routed database the router stopped with DRT-1231 on
+an untouched scan-enable pin whether or not a patch was made
+(runs/015_eco_floors.rst), so a route that stops so is started again, up to
+three times, with the wires of every net on that pin's cell taken out first. Fillers go in after routing because they carry
 only the M1 rails.
 
 Views

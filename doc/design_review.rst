@@ -3,7 +3,8 @@ Design review
 
 The plan of Killarney-DMM was reviewed before design work by engineers who had
 no part in it, working concrete cases through the plan. A second reading of the
-plan later added three cases (R2-1 to R2-3). Each finding below has its failing
+plan later added three cases (R2-1 to R2-3), and the plan of release 1.1
+(power and cell recovery) was read the same way (R11-1 to R11-5). Each finding below has its failing
 case, its severity, the fix now in the design, and the test or run that covers
 it. Test names are the testbench runs (``+test=NAME``) described in the test
 plan (tb/README.rst), the reference model's tests (``model/test_dmm_model.py``),
@@ -135,3 +136,54 @@ assertions in the RTL, and sign-off runs.
        the crossings is added to w, g_lo and g_hi.
      - model tests ``test_review_far_origin`` and
        ``test_error_term_covers_rounding``
+   * - R11-1
+     - Sign-off's clock arrival starts at the BUFx4 that the constraints put
+       on clk. Clock-tree arcs matched to it would have the SM clock all 144
+       copies early by that driver's delay (24.3 ps at SS), and the model
+       check would still pass.
+     - serious
+     - The Liberty models' clock-tree arcs and the integration notes'
+       insertion use one definition: from the clk pin, with the driver's delay
+       taken out, without the derate (the derated figures are given beside).
+       The model check compares the arcs with that arrival at SS, TT and FF.
+     - own check ``check_models`` (items ``clock_tree_ss``, ``_tt``, ``_ff``,
+       within 10 ps) and its bad input ``tree_with_driver``, which fails at
+       +24.3 ps, on run 014's database
+   * - R11-2
+     - The port skew is 15 ps, so late leaves explain less than half of the
+       36.5 ps port-input hold need. Clocking the port registers early enough
+       puts them about 30 ps early at FF, which their scan hops and the request
+       arcs of the models would take on.
+     - serious
+     - One delay cell for each port input at its capturing register, sized
+       from its path. The tree is built as before for the port registers.
+     - repair stage, hold need by class (runs/015_hold_repair.rst); sign-off's
+       port skew at the release
+   * - R11-3
+     - Placement reads about 59% before any clock or hold cell, so a routed
+       utilization of at most 59% cannot be met.
+     - minor
+     - No bar on routed utilization. It is reported against 1.0's 61.6%, and
+       the cell targets carry the recovery.
+     - README and the release's run record
+   * - R11-4
+     - views/ holds 1.0's models, so the first clean run of a new layout fails
+       the rebuilt check, committing the new views makes a new commit, and in
+       a clone without the locked copy beside it lock is not judged.
+     - serious
+     - The release runs in two steps: a clean run with ``--record`` in a fresh
+       clone with the locked copy beside it, the views and the record
+       committed with no flow input changed, then the release run on that
+       commit in the same build folder.
+     - release 1.1's run record (not run yet)
+   * - R11-5
+     - Repair aims at 10 ps of setup on its estimates and the ECO repaired only
+       a negative slack, so 1.0's +11.7 ps and +1.9 ps were what its tree
+       left. Two of the three worst setup paths end at clock-gate enables,
+       which moved gates can lengthen.
+     - serious
+     - The ECO repairs when setup at SS is under 10 ps or hold at FF under
+       2 ps, to the floor plus 1 ps, on its own extraction. The enable slack of
+       project.pipe_gate and resp.entry[0].gate is compared at each run.
+     - ECO stage on run 013's routed database (runs/015_eco_floors.rst); the
+       ECO stage of run 016
