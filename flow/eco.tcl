@@ -48,7 +48,20 @@ set eco(hold_floor) 2.0
 # 0.1 ps (runs 009 and 013) and a hold cell moves its endpoint by 10 ps or more at FF.
 set eco(floor_margin) 1.0
 
-if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor)} {
+# Slew and capacitance over Liberty's limits on the routed wires. In run 016 four delay cells that
+# drive SRAM data pins and a BUFx10 with 101 loads, all under their limits at global route, ended
+# up to 15 ps over the 320 ps slew limit once extracted.
+proc electrical_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+set electrical [electrical_violations]
+puts "eco input: $electrical pins over their slew or capacitance limit"
+# margin in percent for the electrical repair, so that the patch stays clear of the limits
+set eco(electrical_margin) 5
+
+if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor) || $electrical} {
     # Only new and resized cells may move, so every other cell is locked around the legalizer.
     set before {}
     foreach inst [$block getInsts] {
@@ -57,6 +70,11 @@ if {$setup < $eco(setup_floor) || $hold < $eco(hold_floor)} {
     }
 
     global_route -start_incremental
+    if {$electrical} {
+        repair_design -slew_margin $eco(electrical_margin) -cap_margin $eco(electrical_margin)
+        puts "eco: [electrical_violations] pins over their limits after repair_design"
+        lassign [worst_slacks] setup hold
+    }
     set setup_target [expr {$eco(setup_floor) + $eco(floor_margin)}]
     set hold_target [expr {$eco(hold_floor) + $eco(floor_margin)}]
     if {$setup < $eco(setup_floor)} {
@@ -152,6 +170,7 @@ report_clock_tree
 report_slack_summary eco
 lassign [worst_slacks] setup hold
 set result [expr {$setup < $eco(setup_floor) || $hold < $eco(hold_floor) ? "missed" : "met"}]
+puts "eco result: [electrical_violations] pins over their slew or capacitance limit"
 puts [format "eco result: setup %.1f ps, hold %.1f ps, floors %.1f and %.1f ps %s" \
     $setup $hold $eco(setup_floor) $eco(hold_floor) $result]
 write_stage_reports 11_eco
