@@ -34,6 +34,14 @@ set cts(leaf_buffer) BUFx8_ASAP7_75t_L
 set cts(cluster_size) 30
 set cts(cluster_diameter) 40
 set cts(balance_buffer) BUFx2_ASAP7_75t_L
+# Sizes for the leaves of the trees under 200 registers, the delay buffers ahead of a chain's last
+# and the SRAM lines, each the smallest that keeps a slew limit at its loads at SS. At 30 ps the
+# small trees kept their latency in run 015's trial.
+set cts(leaf_slew) 30.0
+set cts(delay_slew) 25.0
+set cts(leaf_sizes) {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(delay_sizes) {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(sram_line_sizes) {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts(sram_buffer) BUFx12_ASAP7_75t_SL
 set cts(sram_lead) 30.0
 set cts(sram_tolerance) 8.0

@@ -171,6 +171,94 @@ proc remove_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
+# Leaf and delay buffer sizes
+# The builder does not cluster a tree under 200 registers, and each leaf of such a tree is its root
+# buffer (BUFx16f SLVT) for 4 to 24 registers at 10 to 25 ps of slew, and the clustered trees keep a
+# few BUFx12 leaves of their own. The delay buffers are the root buffer as well, even where one
+# drives nothing but the next one of a chain. Each of these buffers takes the smallest size that
+# keeps the slew at its loads within a limit at SS.
+proc load_pins {inst} {
+    set pins {}
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+        lappend pins [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+    return $pins
+}
+
+proc size_to_slew {inst cells limit} {
+    set pins [load_pins $inst]
+    foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set worst 0.0
+        foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+        if {$worst <= $limit} break
+    }
+    return $cell
+}
+
+proc drives_registers_only {inst} {
+    foreach pin [load_pins $inst] {
+        if {![regexp {^(DFF|SDF|DLL)} [get_property [$pin instance] ref_name]]} { return 0 }
+    }
+    return 1
+}
+
+proc stage_delay {first last} {
+    expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise] - [get_property [get_pins [$first getName]/A] arrival_max_rise]}
+}
+
+set small_leaves {}
+set delay_chains {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* $name] && [lsearch [concat $cts(root_buffer) $cts(buffers)] $master] >= 0 \
+            && [drives_registers_only $inst]} {
+        dict set small_leaves $name $master
+    }
+    if {![string match delaybuf_* $name]} continue
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [string match delaybuf_* [$driver getName]] && [llength [load_pins $driver]] == 1} continue
+    set chain [list $inst]
+    while 1 {
+        set next [load_pins [lindex $chain end]]
+        if {[llength $next] != 1 || ![string match delaybuf_* [get_name [$next instance]]]} break
+        lappend chain [sta::sta_to_db_inst [$next instance]]
+    }
+    lappend delay_chains [list $chain [stage_delay [lindex $chain 0] [lindex $chain end]]]
+}
+
+set sizes {}
+dict for {name master} $small_leaves {
+    dict incr sizes [size_to_slew [$block findInst $name] $cts(leaf_sizes) $cts(leaf_slew)]
+}
+puts "small-tree leaves: [dict size $small_leaves] sized to $sizes"
+set sizes {}
+foreach entry $delay_chains {
+    foreach inst [lrange [lindex $entry 0] 0 end-1] { dict incr sizes [size_to_slew $inst $cts(delay_sizes) $cts(delay_slew)] }
+}
+puts "delay buffers: [llength $delay_chains] chains, the buffers ahead of each chain's last sized to $sizes"
+estimate_parasitics -placement
+
+# A chain of smaller delay buffers can come out slower than the builder's. Each one that does loses
+# a buffer for each stage of the difference, from its head, so that the branch keeps its delay.
+set chain_buffers_removed 0
+foreach entry $delay_chains {
+    lassign $entry chain before
+    set after [stage_delay [lindex $chain 0] [lindex $chain end]]
+    set count [expr {min([llength $chain] - 1, int(floor(($after - $before) / ($after / [llength $chain]) + 0.5)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        remove_buffer [lindex $chain $index]
+        incr chain_buffers_removed
+    }
+    puts [format "delay chain %s: %d buffers, %.1f ps, %.1f ps sized, %d removed" [[lindex $chain end] getName] \
+        [llength $chain] $before $after [expr {max(0, $count)}]]
+}
+puts "delay chains: $chain_buffers_removed buffers removed to keep their delay"
+estimate_parasitics -placement
+report_clock_tree
+
 set delay_buffers_removed 0
 foreach pass {1 2 3} {
     set latencies [slow_latencies clk]
@@ -316,8 +404,15 @@ foreach {term root} $sram_clocks {
     incr sram_index
 }
 
+# The buffer at the SRAM drives its 25 fF pin, while the two ahead of it drive a stretch of wire and
+# one buffer input, so those two are sized to their line on every pass, as the tap moves.
 foreach pass {1 2 3 4 5 6} {
     estimate_parasitics -placement
+    foreach entry $srams {
+        lassign $entry term first middle tap
+        size_to_slew $first $cts(sram_line_sizes) $cts(leaf_slew)
+        size_to_slew $middle $cts(sram_line_sizes) $cts(leaf_slew)
+    }
     set target [expr {[register_arrival_mean clk] - $cts(sram_lead)}]
     set moved 0
     set next {}

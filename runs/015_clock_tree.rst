@@ -231,3 +231,207 @@ back, so the delay of each branch would have to be measured and kept. The SRAM
 chains are as in 1.0. Global route, the ECO, extraction and sign-off were not
 run on this tree, so the insertion and root figures after extraction are not
 known.
+
+Second pass: leaf, delay buffer and SRAM line sizes
+===================================================
+
+This pass runs on the placed database 6_dpl.odb of the RTL with the four new
+clock gates in the sequencer and response unit, and carries the tree through
+scan ordering and the current repair stage (registers to RVT by slack, one RVT
+delay cell per hold endpoint). This pass ran every stage with five threads.
+The reference is the committed tree stage on the same database, carried through
+the same stages from commit 2e6e60e with eight threads. Both tree stages
+logged the same latencies right after the builder (clk 273.9 to 349.1 ps at
+SS). Every figure rests on placement parasitics. Global route, the
+ECO, extraction and sign-off were not run.
+
+Diagnosis
+---------
+
+The builder uses its root buffer wherever it does not cluster. On the
+reference 7_cts.odb, 444 leaves of the trees under 200 registers are BUFx16f
+SLVT for 4 to 24 registers (median 10) at 10 to 25 ps of slew at SS, and 72
+BUFx12 leaves of the clustered trees drive registers at similar slews. Its 60
+delay buffers are BUFx16f as well, although most drive only the next one of a
+chain (10 to 14 ps of slew). The chain at the clk root has ten, and the SRAM
+taps hang on its last three nets. Of the three BUFx12 in each SRAM chain, the
+two ahead of the SRAM drive a stretch of wire and one buffer input, at 14 to
+58 ps of slew.
+
+Fix
+---
+
+After the tree is built and before the balance passes, cts.tcl gives each
+register-only leaf of the root buffer's or the tree buffer's size the smallest
+SLVT buffer that keeps its registers within 30 ps of slew at SS (the limit at
+which run 015's trial kept the latency). The delay buffers ahead of each
+chain's last are sized the same way to 25 ps. A chain that comes out slower
+loses a buffer from its head for each stage of the difference. The two line
+buffers of each SRAM chain are sized to 30 ps on every SRAM pass, so the tap
+search sees them. The last buffer of each chain, the tree buffers and the SRAM
+pin buffers keep their size. The tree stage's log::
+
+    small-tree leaves: 516 sized to BUFx6f_ASAP7_75t_SL 214 BUFx4f_ASAP7_75t_SL 263 BUFx8_ASAP7_75t_SL 17 BUFx12_ASAP7_75t_SL 19 BUFx16f_ASAP7_75t_SL 3
+    delay buffers: 30 chains, the buffers ahead of each chain's last sized to BUFx2_ASAP7_75t_SL 28 BUFx4f_ASAP7_75t_SL 2
+    delay chain delaybuf_56_clk: 10 buffers, 187.7 ps, 212.2 ps sized, 1 removed
+    clock clk      slow   10879 sinks  latency min  269.1 mean  304.2 max  356.8 ps  skew  87.8 ps
+    late branches pass 1: 6 delay buffers removed
+    late branches pass 2: 4 delay buffers removed
+    late branches pass 3: 1 delay buffers removed
+    leaf balance pass 1: 107 buffers
+    leaf balance pass 2: 90 buffers
+    clock clk      slow   10879 sinks  latency min  291.4 mean  306.0 max  332.9 ps  skew  41.5 ps
+
+A BUFx2 SLVT stage between two delay buffers takes about 21 ps against 19 ps
+for a BUFx16f, so the chains keep their delay with at most one buffer fewer.
+
+Results
+-------
+
+Power is workload power at TT from scripts/clock_power.tcl on each
+8_repair.odb, with run 013's sign-off activity file, the same method as the
+first pass. The new gates have no entry in that file, so their branches take
+the activity that the timer propagates.
+
+.. list-table:: Clock cells by kind, 8_repair.odb, power at TT
+   :header-rows: 1
+
+   * - Kind
+     - Reference cells
+     - Reference mW
+     - This pass cells
+     - This pass mW
+   * - leaves outside the clusters (BUFx16f, BUFx12 before; BUFx4f 263,
+       BUFx6f 214, BUFx8 17, BUFx12 19, BUFx16f 3 after, all SLVT)
+     - 516
+     - 0.984
+     - 516
+     - 0.478
+   * - delay buffers (BUFx16f before; BUFx16f 27, BUFx2 20, BUFx4f 1 after)
+     - 52
+     - 0.659
+     - 48
+     - 0.430
+   * - SRAM chains (BUFx12 before; BUFx12 20, BUFx6f 7, BUFx4f 2, BUFx8 1
+       after)
+     - 30
+     - 0.480
+     - 30
+     - 0.427
+   * - leaf balance (BUFx2 LVT)
+     - 178
+     - 0.120
+     - 197
+     - 0.127
+   * - clustered leaves (BUFx8 LVT)
+     - 200
+     - 1.545
+     - 200
+     - 1.545
+   * - tree buffers, root balance and clock gates
+     - 374
+     - 1.097
+     - 374
+     - 1.071
+   * - clock cells in all (both clocks)
+     - 1,350
+     - 4.885
+     - 1,365
+     - 4.079
+   * - registers
+     - 10,932
+     - 7.578
+     - 10,932
+     - 7.569
+   * - standard cells in all
+     -
+     - 20.749
+     -
+     - 19.924
+
+.. list-table:: Timing, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Reference
+     - This pass
+   * - clk latency at the tree stage, SS (min, mean, max, skew)
+     - 295.6, 309.8, 332.8, 37.2 ps
+     - 291.4, 306.0, 332.9, 41.5 ps
+   * - roots beyond the offset at the tree stage
+     - -0.4 ps
+     - +0.6 ps
+   * - scripts/check_clocks.tcl on 8_repair.odb, clk insertion max, mean, skew
+     - 357.5, 333.7, 39.4 ps
+     - 357.7, 329.1, 43.6 ps
+   * - same, clk mean against axi_clk's (extraction takes about 20 ps off)
+     - +21.3 ps
+     - +22.3 ps
+   * - same, SRAM clock pins
+     - 297.3 to 331.5 ps
+     - 304.2 to 339.6 ps
+   * - setup at SS, hold at FF after repair
+     - +11.0, +10.1 ps
+     - +10.4, +9.7 ps
+   * - hold cells (delay cells and hold buffers)
+     - 1,091 and 235
+     - 1,051 and 261
+   * - worst clock gate enable at SS (compact.ring[9].gate_a)
+     - +11.3 ps
+     - +12.3 ps
+
+Hold cells by class (scripts/hold_classes.tcl, 7_scan against 8_repair)::
+
+    Class                               Reference   This pass
+    scan hop, one leaf buffer                   1           0
+    scan hop, two leaf buffers                  4           1
+    scan hop, gated and free branch             4           4
+    port input                                570         604
+    SRAM input                                483         438
+    functional, from a register output        264         265
+    Total                                    1326        1312
+
+The clock cells take 0.81 mW less (16%) and the standard cells 0.83 mW less,
+with 14 fewer hold cells, the same insertion at SS and setup above its floor.
+The balance passes add 15 more clock buffers than the reference (19 leaf
+balance buffers more, 4 delay buffers fewer), because the sized leaves come in
+a few ps later and the early branches are padded up to them.
+
+Tries that were not kept
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change on top of the fix
+     - Result
+   * - the last delay buffer of each chain sized to 25 ps as well
+     - stopped at the tree stage: clk 268.8 to 449.1 ps (mean 333.0) after
+       sizing, against 269.1 to 356.8 ps (304.2) without it. The last buffer
+       drives the branch itself, and 13 chains came out 3 to 64 ps slower
+       (delaybuf_17_clk 44.3 to 108.5 ps), which a chain of one or two
+       buffers cannot give back
+   * - the same, with the small-tree leaves that were early by half a
+       balance step or more swapped to LVT (70 leaves)
+     - 268.8 to 449.1 ps (mean 333.4), stopped at the tree stage, so the LVT
+       leaves were not judged on their own
+   * - the SRAM chains legalized before each SRAM pass
+     - the last pass read the SRAMs at 285.6 to 307.9 ps, and the saved
+       7_cts.odb read afresh at 311.1 to 331.4 ps, so legalization is not
+       what moves them (see below); stopped after scan ordering
+
+Open
+----
+
+The tree stage's own SRAM passes read the SRAM clocks 15 to 35 ps earlier
+than the same database read afresh, in the reference as well as here (the
+reference's log ends at 293.8 to 310.0 ps, its 8_repair.odb reads 297.3 to
+331.5 ps). In this pass four SRAMs then come 2 to 10 ps after the register
+mean of 329.1 ps (bank[0].queue_b, bank[1].queue_a, bank[2].queue_b,
+bank[3].queue_a), so the lead that the specification asks for is not met,
+although the SRAM input hold cells fell from 483 to 438. The cause of the
+difference was not found. The clk insertion reads 357.5 ps on the reference
+and 357.7 ps here at placement, past the 350 ps limit before extraction's
+expected 18 to 20 ps, which was not checked on this tree. The 27 delay buffers
+that end a chain (0.38 mW) and the 122 BUFx16f tree buffers (0.66 mW) keep the
+root buffer's size.
