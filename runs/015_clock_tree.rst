@@ -1,5 +1,5 @@
-Run 015: leaf clustering and dummy loads in the clock tree (draft)
-==================================================================
+Run 015: leaf clustering and dummy loads in the clock tree
+==========================================================
 
 Release 1.0 spent 7.8 mW of the macro's own 24.1 mW on clock cells, with 1,736
 clock buffers on clk for 10,878 register clock pins, one for every six sinks.

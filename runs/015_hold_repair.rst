@@ -1,5 +1,5 @@
-Run 015: hold repair with sized delay cells (draft)
-===================================================
+Run 015: hold repair with sized delay cells
+===========================================
 
 In release 1.0 (run 013) hold repair inserted 3,690 cells at the repair stage
 and 151 more at global route, every one a BUFx2_ASAP7_75t_R, although the

@@ -13,3 +13,9 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 012-scan-order-trial,69f9d28,repair,10.9,0,6.0,,,,"chains reordered along the run-009 tree (90.5% of hops on one leaf buffer), repair at a 6 ps margin: 1,165 hold endpoints and 3,014 buffers, against 7,134 and 10,003"
 013-clean-rebuild,eef2d21,whole sign-off,11.7,0,1.9,0,0,9802,"make signoff from a fresh clone with an empty build folder: SIGNOFF PASS, 27 checks; 3,690 hold buffers at repair; IR 1.77% fed at the bumps; roots 3.7 ps apart; own checks 7 of 7"
 014-release,f5c7372,whole sign-off (release),11.7,0,1.9,0,0,9802,"make signoff --release in the run-013 build folder: SIGNOFF PASS, 29 checks, release bars; views rebuilt; models within 2.4 ps; own checks 8 of 8"
+015-power-baseline,55d439b,analysis of run 014,,,,,,9802,"release 1.0's workload power by role: own 24.098 mW; clock 7.784 mW (1,736 clk buffers, 766 dummy loads); registers 7.860 mW; 3,841 hold cells 0.502 mW"
+015-clock-tree-1,44c7e16,repair (on run 013's placement),11.3,0,9.1,,,,"clusters of 30 within 40 um on BUFx8 LVT leaves, no dummy loads: clock cells 7.84 to 4.56 mW at placement, 1,226 clk buffers"
+015-hold-repair,01cd86c,global route (on run 013's 7_scan.odb),10.2,0,9.5,0,,,"RVT delay cells at the capturing pins: 3,690 to 1,547 hold cells at repair, 3,841 to 1,683 after global route"
+015-eco-floors,f7fcf77,ECO (on run 013's 10_drt.odb),11.7,0,3.6,,,,"hold under the 2 ps floor repaired with one cell; the router then stopped with DRT-1231 on an untouched scan-enable pin, also without any patch"
+015-clock-tree-2,b8dcc2a,repair (on run 016's placement),10.4,0,9.7,,,,"leaves outside the clusters, inner delay buffers and SRAM line buffers sized to their load: clock cells 4.885 to 4.079 mW at placement; clk insertion 357.7 ps at placement with the derate"
+016-first-1.1-layout,0a94ded,whole sign-off,10.6,0,4.1,0,0,9460,"SIGNOFF FAIL: 27 pass; electrical (17 pins up to 14.7 ps over the slew limit), rebuilt and record (1.0's views and figures); own power 19.665 mW (-18.4%), 1,240 clk buffers, 1,425 hold cells; own checks 8 of 8"

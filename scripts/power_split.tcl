@@ -240,7 +240,7 @@ dict for {name inst} $instances {
         set sum_combinational [expr {$sum_combinational + $power($name)}]
         if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
             lappend fill $name
-        } elseif {[regexp {^hold[0-9]+$} $name]} {
+        } elseif {[regexp {^hold(_delay)?[0-9]+$} $name]} {
             lappend holds $name
         } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
             lappend ports $name
