@@ -9,102 +9,139 @@ expansion lanes testing eight children a cycle. It is hardened as one flat
 macro on ASAP7 at 1.0 GHz with ten SRAMs (eight 256x64 queue banks, two 64x256
 ray tables) and arrayed 144 times on the GPU.
 
-![Routed layout by unit](runs/013_units.png)
+![Routed layout by unit](runs/016_units.png)
 
-The picture is the routed layout of run 013 with the cells coloured by unit:
-queue banks along the north edge, ray tables in the south corners under their
-lanes, request pins west and response pins east in one band.
+The picture is the routed layout of run 016, the first layout of release 1.1,
+with the cells coloured by unit: queue banks along the north edge, ray tables
+in the south corners under their lanes, request pins west and response pins
+east in one band.
+
+## Releases
+
+**Release 1.0 is signed off at commit f5c7372.** At that commit `make signoff
+SIGNOFF_ARGS=--release` ended SIGNOFF PASS with the release bars (run 014, in
+the build folder of run 013, a fresh clone with an empty build folder at
+eef2d21). The repository holds no tag. To rebuild 1.0, clone the repository,
+check out f5c7372, link build/ to an empty folder and run `make signoff`; the
+release notes are doc/release_notes.rst.
+
+**Release 1.1 is in progress and not signed off.** It takes power and cells
+out of the clock tree, the hold repair and the clocking of rarely loaded
+registers, at the same function, outline and limits. Its first layout (run 016,
+flow of commit 0a94ded, in a working build folder) went through the whole
+sign-off run and ended SIGNOFF FAIL on three checks (see Status). The head
+carries fixes made after run 016 that no layout has been through yet.
 
 ## Targets
 
-**Release 1.0 is signed off**: tag v1.0, commit f5c7372. At that commit
-`make signoff SIGNOFF_ARGS=--release` ended SIGNOFF PASS with the release
-bars (29 checks pass, nothing open), and all eight of the project's own checks
-pass, the comparison of the Liberty models with sign-off timing among them.
-The release notes are doc/release_notes.rst.
+Each figure is sign-off's unless it says otherwise, on the workload at TT for
+power. The 1.0 column is runs 013 and 014 (commit eef2d21 for the layout,
+f5c7372 for the views), the 1.1 column run 016 (commit 0a94ded).
 
-The figures come from one run of `make signoff` in a fresh clone with an empty
-build folder (run 013, commit eef2d21, record in runs/013_clean_rebuild.rst;
-two earlier starts in that folder were stopped during placement when the
-clock model changed, and the third kept their synthesis and floorplan):
-synthesis to GDS, the whole `signoff run` in both modes at SS, TT and FF with
-extracted parasitics, which ended SIGNOFF PASS, and the project's own scripts.
-The commits from there to f5c7372 changed no input of the stages up to the
-final database. In the same build folder, `make signoff` at f5c7372 rebuilt
-the views with the new model writer and ran the release (run 014, record in
-runs/014_release.rst), whose figures equal run 013's.
-
-| Target | Limit | Result | Run |
+| Target | Limit | 1.0 | 1.1, run 016 |
 |---|---|---|---|
-| Setup, func (sign-off, extracted) | 1.0 ns, slack not negative | +11.7 ps at SS (TT +203.5 ps, FF +284.7 ps) | 013 |
-| Hold, func and shift (sign-off) | not negative, FF included | +1.9 ps at FF, +12.8 ps at TT, +17.6 ps at SS | 013 |
-| Insertion delay, clk (sign-off, SS) | at most 350 ps (target 250) | mean 272.6 ps; 275.0 to 313.8 ps with the 5% derate (own check), SRAM clock pins 261.1 to 285.4 ps | 013 |
-| Insertion delay, axi_clk (sign-off, SS) | at most 350 ps | mean 270.2 ps; 285.5 to 294.7 ps with the derate (own check) | 013 |
-| Skew | at most 80 ps | 41.0 ps (sign-off), port skew 15.4 ps | 013 |
-| Roots balanced | within 20 ps | 3.7 ps (19.9 ps in run 009) | 013, `make own_checks` |
-| Static IR drop, fed at the bumps | 3% per rail | 1.77% on VDD (12.4 mV), 1.65% on VSS | 013 |
-| Power on the workload (TT) | | 69.6 mW, SRAMs 45.5 mW | 013 |
-| Routing, DRC, LVS | clean | router 0 violations; routing, drc and lvs pass | 013 |
-| Sustained expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | 013 |
-| Narrow footprint (P = 10.8) | reported against P/7 = 1.546 | 1.545 | 013 |
-| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis (55,304 logic), 65,233 placed | 013 |
-| Hold buffers | | 3,690 at repair for 2,177 endpoints (10,003 in run 009), 151 more at global route | 013 |
-| Utilization, aspect, outline | 56%, 1.4:1, die at most 31,750 um2 | 55.9% at the floorplan (61.6% routed), 1.400; die 209.95 x 151.20 um (31,745 um2) | 013 |
-| SLVT share | at most 35% | 10.62% | 013, `make own_checks` |
-| Scan | eight chains | 8 chains of 1,366 to 1,367 flops, one lockup latch, 90.5% of hops on one leaf buffer; the shift simulation passes through every chain | 013, `make own_checks` |
-| Liberty models against sign-off timing | within 10 ps | within 2.4 ps at SS, 1.7 ps at TT and 1.2 ps at FF over 2,376 arcs a corner; worst port req_data[304] (setup) at every corner | 014 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 013 |
-| Coverage | 90% of lines and branches | 100% and 100% | 013 |
+| Setup, func, SS (extracted) | not negative; 1.1 floor +10 ps | +11.7 ps | +10.6 ps |
+| Hold, func and shift, FF | not negative; 1.1 floor +2 ps | +1.9 ps | +4.1 ps |
+| Insertion delay, clk, SS | at most 350 ps | mean 272.6 ps; 275.0 to 313.8 ps with the 5% derate (own check) | mean 289.4 ps; 293.5 to 335.8 ps with the derate |
+| Insertion delay, axi_clk, SS | at most 350 ps | 285.5 to 294.7 ps with the derate | 304.0 to 315.1 ps with the derate |
+| Skew | at most 80 ps | 41.0 ps, port skew 15.4 ps | 52.6 ps, port skew 21.8 ps |
+| Roots balanced (own check) | within 20 ps | 3.7 ps | 2.2 ps |
+| Clock-pin slew at TT | at most 60 ps | not recorded | 59.1 ps |
+| Slew and capacitance | Liberty's limits | pass | 17 pins up to 14.7 ps over 320 ps |
+| Macro's own power (power_mw less the SRAMs) | 1.1: at least 20% under 1.0 | 24.098 mW | 19.665 mW (-18.4%) |
+| Clock / sequential / combinational power | | 7.784 / 7.860 / 8.454 mW | 4.406 / 7.124 / 8.135 mW |
+| Clock buffers on clk | 1.1: at least 25% fewer | 1,736 and 766 dummy loads | 1,240, no dummy loads (-28.6%) |
+| Hold cells | 1.1: at most half | 3,841, all BUFx2 | 1,425, mostly HB delay cells (-62.9%) |
+| Static IR drop, fed at the bumps | 3% per rail | 1.77% | 1.74% |
+| Routing, DRC, LVS | clean | clean | clean, router 0 violations |
+| Expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | 1.952 |
+| Narrow footprint (P = 10.8) | against P/7 = 1.546 | 1.545 | 1.545 |
+| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis, 65,233 placed | 59,497 at synthesis, 61,506 placed |
+| Utilization, outline | 56%, 1.4:1, die 209.95 x 151.20 um | 55.9% at the floorplan, 61.6% routed | 55.95% at the floorplan, 60.5% routed, same die |
+| SLVT share (own check) | at most 35% | 10.62% | 11.12% |
+| Scan (own check) | eight chains | 8 chains of 1,366 to 1,367 flops | 8 chains of 1,366 to 1,367 flops |
+| Liberty models against sign-off timing (own check) | within 10 ps | within 2.4 ps | within 3.6 ps; clock-tree arcs within 0.1 ps |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100%, 100%; 100% | 100%, 100%; 100% |
+
+The power of release 1.0 by role is in runs/015_power_baseline.rst and that of
+run 016 in runs/016_first_1_1_layout.rst, both from scripts/power_split.tcl:
+
+| Role | 1.0 mW | Run 016 mW |
+|---|---|---|
+| clock buffers and dummy loads | 7.717 | 4.337 |
+| clock gates | 0.066 | 0.069 |
+| registers and the lockup latch | 7.860 | 7.124 |
+| hold cells | 0.502 | 0.167 |
+| port buffers | 0.126 | 0.141 |
+| placement and repair buffers | 1.507 | 1.499 |
+| logic | 6.319 | 6.327 |
+| macro's own, in all | 24.098 | 19.665 |
 
 There is one level (dmm, flat), so flat timing is the sign-off run itself.
 Figures that touch the SRAMs rest on their typical-only timing views and on
 the specified SRAM power, so they are estimates.
 
-## RTL freeze
+## What changed for 1.1
 
-The RTL is frozen: its files have not changed since the first full RTL, and
-the first whole sign-off pass called for no RTL change. From here on an RTL
-change needs a reason from a report, a review or a failing test. The frozen
-RTL synthesizes to 59,487 cells, 8,166 um2 of standard cells by footprint
-(7,975 um2 by Liberty area), beside 8,730 um2 of macros. At 56% utilization and
-an aspect of 1.4:1 the core is 205.63 x 146.88 um (30,203 um2) and the die
-209.95 x 151.20 um (31,744 um2). The specification gives the derivation
-(Killarney-DMM specification, RTL freeze), and signoff/dmm.toml holds the die
-width, height and core area to these figures as goals. Coverage runs in CI from
-freeze on.
+- Clock tree: the builder clusters 30 registers within 40 um on a BUFx8 LVT
+  leaf and adds no dummy loads (runs/015_clock_tree.rst). After run 016 a
+  second pass sizes the leaves of the small gated trees, the inner delay
+  buffers and the SRAM line buffers to their loads (0.81 mW less at placement;
+  not routed yet).
+- Hold: the HB delay cells were offered in LVT, and the resizer keeps only the
+  least leaky Vt among usable buffers, so it never took one. They are now
+  offered in RVT, and one delay cell sized from its path goes at each capturing
+  pin (runs/015_hold_repair.rst).
+- Registers move from LVT to RVT where their setup slack allows (10,188 of
+  10,932 in run 016).
+- RTL: four new clock gates on the sequencer's tag state and the response
+  unit's stage, which were clocked every cycle and load in under 10% of them
+  (Specification, Resets and clock gating). The outline stays the one frozen
+  for 1.0.
+- ECO: repairs to the floors of +10 ps setup at SS and +2 ps hold at FF, and
+  since run 016 also slew and capacitance on its extraction.
+- Hand-off: one definition of clock insertion, from the clk pin with the
+  driver's delay taken out, for the Liberty clock-tree arcs and the integration
+  notes, and the model check compares the arcs on it (R11-1). The clk to
+  axi_clk skew bounds were measured on 1.0's released layout.
 
 ## Status
 
-Closed: the specification, interface, review table and bit-exact reference
-model; the full RTL at LANES = 2, frozen; the self-checking testbench (twelve
-runs, all passing) with the workload figure, which catches every mutant drawn
-(30 of 30, 20 of 20 in control); constraints by mode; the flow from synthesis
-to GDS, hold repaired at its cause (scan chains reordered along the built
-clock trees), the power grid fed at the bumps in both placements, the clock
-roots balanced against a measured offset; `make signoff` from a fresh clone
-with an empty build folder to SIGNOFF PASS (run 013); the hand-off views and
-their check against sign-off timing; the project's own scripts, each run by
-`make signoff` and each shown failing on a bad input; CI (.ci/run from a fresh
-clone of 840ca3d with an empty HOME: 10 passed, 0 failed, in 23.3 minutes on
-an otherwise idle machine, over the aim of 20 minutes; timing-driven global
-placement takes 15 of them).
+Closed for 1.1: the baseline split of 1.0's power by role; the clock tree,
+hold and gating work as far as run 016; the clock buffers on clk (-28.6%) and
+the hold cells (-62.9%) past their targets; the ECO's slack floors; one
+definition of clock insertion with its model check; the skew bounds on the
+released layout; rows R11-1 to R11-5 in doc/design_review.rst.
 
-Open: nothing in sign-off or in signoff/pending. What is thin or unfinished is
-listed below.
+Open (signoff/pending lists each with its figure):
 
-Known weaknesses: for the design review's own ray from o_h = 1e6 the error
-term returns a superset of the leaves of the same ray started at the shell
-(240 against 30), see doc/design_review.rst, DR-1. Hold at FF is +1.9 ps and
-setup at SS +11.7 ps. Hold repair still inserts 3,690 buffers, on port inputs,
-SRAM inputs and functional register pairs (runs/013_clean_rebuild.rst), and
-never uses the HB delay cells. The test that catches mutant 104 depends on the
-eleven done-only rays leaving exactly eleven FIFO entries (tb/README.rst). The
-bounds on skew between the clk and axi_clk pins in the integration notes were
-measured on the run-009 layout only. The comment on the hold margin in
-flow/settings.tcl quotes the first gap measurement (8.9 and 9.3 ps), which
-rested on an extraction with dropped nodes; the corrected figures are in
-runs/012_closure_causes.rst, and the comment was left so that the release's
-stages keep their inputs.
+- electrical: 17 pins of run 016 over the 320 ps slew limit once extracted.
+  The ECO now repairs slew and capacitance; on a copy of run 016's routed
+  database it took the 23 pins over their limits to none with 16 cells, and no
+  sign-off run has seen that yet.
+- rebuilt and record: views/ and runs/signoff.csv hold release 1.0's, which the
+  release sequence replaces (design review R11-4).
+- Power: 18.4% under 1.0, short of 20%. The second clock tree pass is the next
+  measure.
+- Port skew 21.8 ps against 1.0's 15.4 ps, which 1.1 keeps; within sign-off's
+  30 ps.
+- The release itself: a fresh clone with the locked copy beside it and an
+  empty build folder, `make signoff SIGNOFF_ARGS=--record`, the views and
+  runs/signoff.csv committed with no flow input changed, then `make signoff
+  SIGNOFF_ARGS=--release` on that commit in the same folder.
+
+Known weaknesses: clock skew rose from 41.0 to 52.6 ps and the clock-pin slew
+at TT is 59.1 ps against 60 ps. The ECO's retry on DRT-1231 rips every net of
+the stopped pin's cell, the scan enable among them; on 1.0's routed database
+the second attempt was still routing with about 20,000 violations after an
+hour on three threads and was stopped. The insertion of the second clock tree
+pass reads 357.7 ps with the derate at placement and passes only if
+extraction takes the usual 18 to 22 ps off. For the design review's own ray
+from o_h = 1e6 the error term returns a superset of the leaves of the same ray
+started at the shell (240 against 30), see doc/design_review.rst, DR-1. The
+test that catches mutant 104 depends on the eleven done-only rays leaving
+exactly eleven FIFO entries (tb/README.rst). CI took 23.3 minutes at 840ca3d,
+over its 20-minute aim, and the new gate bench adds about 2.5 minutes.
 
 ## Hand-off views
 
@@ -115,10 +152,10 @@ dmm_top_ff.lib with their early-delay companions dmm_top_*_min.lib, the gate
 netlist dmm_top.v, the functional constraints dmm_top.sdc, the parasitics
 dmm_top.spef and the pin list dmm_top_pins.csv. The LEF, the Liberty models
 and the pin list are kept in views/ (`make keep_views` refreshes them), and
-sign-off's rebuilt check compares them with the ones that a run builds. The
-netlist, SPEF and GDS are rebuilt by make and are not kept in the repository.
-The GDS of release 1.0 (build/handoff/dmm_top.gds, run 013) is 108,238,830
-bytes with SHA-256
+sign-off's rebuilt check compares them with the ones that a run builds. views/
+still holds release 1.0's. The netlist, SPEF and GDS are rebuilt by make and
+are not kept in the repository. The GDS of release 1.0 (build/handoff/dmm_top.gds,
+run 013) is 108,238,830 bytes with SHA-256
 a4930e2ce4ffc6e2b5ce8fcef04a820c74859a63c8de72607cd1af1f9b432e57.
 
 ## Layout of the repository
@@ -157,7 +194,7 @@ test) and `signoff run --early` on the placed database. Other targets:
 | Target | What it does |
 |---|---|
 | make model | reference model tests |
-| make unit | unit benches of the projection, lanes, response and registers |
+| make unit | unit benches of the projection, lanes, response, registers and the new clock gates |
 | make smoke | top-level smoke runs on Icarus (about 8 minutes) |
 | make bench | sign-off bench runs |
 | make synth | synthesis |
@@ -171,3 +208,4 @@ test) and `signoff run --early` on the placed database. Other targets:
 | make own_checks_bad | each own check shown failing on a perturbed copy |
 | make -f flow/analysis.mk hold_classes | hold cells of the repair by the path they fix |
 | make -f flow/analysis.mk pictures | cells by unit, congestion and clock trees of the final layout |
+| make -f flow/analysis.mk power_split | the workload power of a sign-off run by role, checked against its figures |
