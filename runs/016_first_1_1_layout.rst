@@ -50,10 +50,22 @@ Four of the pins are HB4xp67 delay cells that drive an SRAM data pin from the
 edge of the bank's halo, and the rest hang on one BUFx10 with 101 loads. All of
 them were under the limit on global route's estimate and over it by up to
 14.7 ps once extracted. The ECO stage now also repairs slew and capacitance on
-its extraction. Run on a copy of this run's 10_drt.odb, it found 23 pins over
-their limits, left none after repair_design, and added 16 cells with 48 nets
-to route again; that ECO run had not finished when this record was written,
-and no sign-off run has seen it.
+its extraction. Run on a copy of this run's 10_drt.odb (four threads), it
+found 23 pins over their limits and none on its estimate after repair_design,
+added 16 cells and routed 48 nets again with no router violation. Its own
+extraction afterwards still had two pins over the limit::
+
+    eco result: 2 pins over their slew or capacitance limit
+    eco result: setup 10.6 ps, hold 3.9 ps, floors 10.0 and 2.0 ps met
+
+    hold_delay5920/Y                      320.00  342.53  -22.53 (VIOLATED)
+    hold_delay6143/Y                      320.00  326.79   -6.79 (VIOLATED)
+
+Both are HB4xp67 cells driving an SRAM data pin from the edge of the bank's
+halo. The delay cells are barred from every repair but hold's, so
+repair_design can neither resize them nor see the routed wire ahead of time.
+The fix belongs where they are placed: flow/hold_cells.tcl should hold their
+slew to the limit less a margin. No sign-off run has seen this ECO.
 
 Own checks: 8 of 8 pass, and each fails on its bad input::
 

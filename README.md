@@ -116,9 +116,13 @@ released layout; rows R11-1 to R11-5 in doc/design_review.rst.
 Open (signoff/pending lists each with its figure):
 
 - electrical: 17 pins of run 016 over the 320 ps slew limit once extracted.
-  The ECO now repairs slew and capacitance; on a copy of run 016's routed
-  database it took the 23 pins over their limits to none with 16 cells, and no
-  sign-off run has seen that yet.
+  The ECO now repairs slew and capacitance. On a copy of run 016's routed
+  database it found 23 pins over their limits, added 16 cells and routed them
+  clean, and its extraction afterwards still had two delay cells on SRAM data
+  pins over the limit (hold_delay5920/Y 342.5 ps, hold_delay6143/Y 326.8 ps),
+  which repair_design could not mend. Setup stayed +10.6 ps and hold +3.9 ps.
+  The delay cells that drive SRAM pins from the edge of the halo need their
+  slew checked with a margin where they are placed.
 - rebuilt and record: views/ and runs/signoff.csv hold release 1.0's, which the
   release sequence replaces (design review R11-4).
 - Power: 18.4% under 1.0, short of 20%. The second clock tree pass is the next
