@@ -65,7 +65,10 @@ Both are HB4xp67 cells driving an SRAM data pin from the edge of the bank's
 halo. The delay cells are barred from every repair but hold's, so
 repair_design can neither resize them nor see the routed wire ahead of time.
 The fix belongs where they are placed: flow/hold_cells.tcl should hold their
-slew to the limit less a margin. No sign-off run has seen this ECO.
+slew to the limit less a margin. On this run's 8_repair.odb the placement
+estimate of hold_delay5920/Y is 283.3 ps, and it routed at 342.5 ps, 21% more,
+so the margin has to be about 20% rather than the 10% of the other repairs. No
+sign-off run has seen this ECO.
 
 Own checks: 8 of 8 pass, and each fails on its bad input::
 
