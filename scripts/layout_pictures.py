@@ -340,7 +340,7 @@ picture.legend_y -= dbu
 for name in register_units:
     picture.legend(unit_layers[name], f"{name} ({counts[name]})")
 for label, layer, kind in (("SRAM", sram_layer, "SRAM"), ("clock tree cells", clock_layer, "clock tree"),
-                           ("hold buffers", hold_layer, "hold cells"), ("logic, no unit", unassigned_layer, "no unit"),
+                           ("hold buffers", hold_layer, "hold buffers"), ("logic, no unit", unassigned_layer, "no unit"),
                            ("fill and taps", fill_layer, "fill and taps")):
     picture.legend([layer], f"{label} ({counts[kind]})")
 picture.save("units.png")
