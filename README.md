@@ -144,8 +144,9 @@ extraction takes the usual 18 to 22 ps off. For the design review's own ray
 from o_h = 1e6 the error term returns a superset of the leaves of the same ray
 started at the shell (240 against 30), see doc/design_review.rst, DR-1. The
 test that catches mutant 104 depends on the eleven done-only rays leaving
-exactly eleven FIFO entries (tb/README.rst). CI took 23.3 minutes at 840ca3d,
-over its 20-minute aim, and the new gate bench adds about 2.5 minutes.
+exactly eleven FIFO entries (tb/README.rst). CI (.ci/run from a fresh clone of a69f665
+with an empty HOME) passed 10 of 10 steps in 26.3 minutes, over its 20-minute
+aim: placement takes 17.4 of them and the new gate bench 4.4 of the unit step.
 
 ## Hand-off views
 
