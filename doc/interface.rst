@@ -210,9 +210,9 @@ address bits are ignored, and unused bits read as zero.
      - bits 2:0, the level limit given to rays admitted from now on (1 to 5); bits 31:3 are ignored on a write
    * - 0x04
      - STATUS
-     - RO
+     - RO, bits 3:2 W1C
      - 
-     - bit 0 busy (a ray in flight), bit 1 core in reset, bit 2 overflow seen, bit 3 conservative ray seen, bits 14:8 rays in flight (0 to 64)
+     - bit 0 busy (a ray in flight), bit 1 core in reset, bit 2 overflow seen, bit 3 conservative ray seen, bits 14:8 rays in flight (0 to 64); a write with wstrb[0] high clears bit 2 and bit 3 where the written bit is 1, and every other bit is ignored on a write
    * - 0x08
      - RAYS_ACCEPTED
      - RO
@@ -245,8 +245,10 @@ address bits are ignored, and unused bits read as zero.
      - clk cycles with at least one ray in flight
 
 The counters are 32 bits wide and wrap. The overflow-seen and conservative-seen
-bits are sticky. The counters and the sticky bits belong to the core and are
-cleared by the core reset alone. A counter counts an event one clk cycle after
+bits are sticky. The counters and the sticky bits belong to the core. The
+counters are cleared by the core reset alone, and the sticky bits by the core
+reset or by a write of 1 to their bit of STATUS (write-one-to-clear, from
+release 1.2). A counter counts an event one clk cycle after
 it, so a read includes every event up to two clk cycles before the cycle whose
 closing edge accepts the read address. A sticky bit reads as set from the cycle
 after its event.
@@ -270,7 +272,25 @@ Outcomes where requests meet
      - SLVERR, the register keeps its value
    * - LEVEL_LIMIT written with wstrb[0] low
      - OKAY, the register keeps its value
-   * - write to any other address
+   * - STATUS written with wstrb[0] high
+     - OKAY; bit 2 is cleared if wdata bit 2 is 1 and bit 3 if wdata bit 3 is 1, at the first clk edge after the axi_clk edge W at which the write is done (W is the edge after the later of the AW and W handshakes, and s_axi_bvalid is high from W on); every other bit is ignored
+   * - STATUS written with wstrb[0] low
+     - OKAY, nothing changes
+   * - STATUS read after a clear
+     - a read whose address is accepted at W or earlier returns the bit as it was before the write; a read accepted at the first axi_clk edge after W (the first edge at which s_axi_bvalid is sampled high) or later returns the bit clear, unless an event has set it again at or after the clear edge
+   * - overflow or conservative event in the clk cycle that ends at the clear edge
+     - the bit stays set, so no event is lost; an event in any later cycle sets it again as usual
+   * - one write to STATUS
+     - the clear acts at exactly one clk edge, W + 1 ns; an event in the cycle that ends at W + 2 ns sets the bit and is not cleared
+   * - STATUS cleared while the core is in reset
+     - OKAY; the bits are held clear by the core reset and the clear has no further effect
+   * - STATUS clear acting in the first clk cycle after the core reset ends
+     - the clear acts as in normal operation; the bits are already clear after the reset, and an event in the same cycle sets its bit
+   * - AXI reset alone, during a write to STATUS
+     - a write done (edge W) before the AXI reset reaches the register slave clears its bits as in normal operation, and its response may be lost; a write not yet done is dropped with no response and clears nothing; the sticky bits are otherwise unchanged, since they follow the core reset
+   * - STATUS written in the first cycle after the AXI reset ends
+     - the write is accepted at edge e + 3 at the earliest, like any other AXI access, and clears as in normal operation
+   * - write to any other address (0x08 to 0x1C, or 0x20 and above)
      - SLVERR, nothing changes
    * - read of an unmapped address (0x20 and above)
      - SLVERR, rdata zero

@@ -836,6 +836,49 @@ the response ring pointers) stay on the free-running clock. The compaction
 tails are also kept off any gate because the tail update must close in one
 cycle.
 
+Clearing the sticky bits
+------------------------
+
+From release 1.2, STATUS bits 2 (overflow seen) and 3 (conservative ray seen)
+are write-one-to-clear, so that the driver can clear them after reading them
+without a core reset. The change is made as a metal-only ECO on release 1.2's
+base layers, whose spare cells carry it (Killarney-DMM back end, Spare cells),
+and the RTL of the change is the patch in eco/.
+
+The write is taken as every other write is. The data handshake captures
+s_axi_wdata bits 3:0 and s_axi_wstrb[0] together (bits 2:0 were captured
+before for LEVEL_LIMIT), and the write is done at the axi_clk edge at which
+both the address and the data are held. Call that edge W. It is the edge after
+the later of the two handshakes, and s_axi_bvalid is high from W on. When the
+word address is 1 (byte address 0x04) and the captured wstrb[0] is high, a
+clear request register on axi_clk is set at W and drops at the next axi_clk
+edge. A write to 0x04 with wstrb[0] low sets no request. Either write answers
+OKAY.
+
+The sticky bits run on clk, which has twice the frequency of axi_clk and the
+same source, so the request is high at two clk edges, W + 1 ns and W + 2 ns. A
+clear that acted at both would take an event of the cycle before W + 1 ns back
+out at W + 2 ns. A register on clk therefore samples the request, and the
+clear acts only at the clk edge where the request is high and that register
+is still low. That is the first clk edge after W (W + 1 ns, halfway through
+the first axi_clk cycle in which s_axi_bvalid is high). Two writes are done at
+least three axi_clk cycles apart, so the register is always low again when
+the next request rises. The request crosses from axi_clk to clk as an ordinary
+synchronous path with the 1 ns from W to W + 1 ns.
+
+At the clear edge each sticky bit follows
+
+    bit <= event | (bit & ~(clear & data))
+
+where data is the captured wdata bit (2 for overflow seen, 3 for conservative
+ray seen) and event is that bit's set condition in the same clk cycle. An event
+in the cycle that ends at the clear edge therefore leaves the bit set, so no
+event is lost. The clear register has no reset. During a core reset the bits
+are held clear whatever the request does, and a request that is high when the
+core reset ends acts, if its first clk edge has not passed, as in normal
+operation. The AXI reset clears the request register. The outcomes at the
+ports are in Killarney-DMM interface, Outcomes where requests meet.
+
 RTL freeze
 ----------
 

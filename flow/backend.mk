@@ -17,12 +17,17 @@ BACKEND_OPENROAD = env FLOW_HOME=$(FLOW_HOME) DMM_THREADS=$(BACKEND_THREADS) DMM
 BACKEND_TCL := $(FLOW)/backend_setup.tcl $(FLOW)/setup.tcl $(FLOW)/settings.tcl
 BACKEND_SDC := $(addprefix $(DMM_ROOT)/constraints/,dmm_flow.sdc dmm_common.sdc dmm_func_ports.sdc)
 
-.PHONY: cts scan_order repair global_route detail_route eco finish gds views backend
+.PHONY: spares cts scan_order repair global_route detail_route eco finish gds views backend
 
 backend: $(PNR)/final.gds $(VIEWS)/dmm_top.lef
 
+# spare cell groups, placed and fixed before the tree so that everything after works round them
+spares: $(PNR)/6_spare.odb
+$(PNR)/6_spare.odb: $(FLOW)/spares.tcl $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(PNR)/6_dpl.odb
+	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
+
 cts: $(PNR)/7_cts.odb
-$(PNR)/7_cts.odb: $(FLOW)/cts.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/6_dpl.odb
+$(PNR)/7_cts.odb: $(FLOW)/cts.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/6_spare.odb
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 scan_order: $(PNR)/7_scan.odb

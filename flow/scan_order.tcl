@@ -137,6 +137,7 @@ set flops_before 0
 set freed {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set term [$inst findITerm SI]
     set net [$term getNet]
     $term disconnect
