@@ -154,3 +154,24 @@ proc extract_routed_parasitics {spef} {
     write_spef $spef
     foreach corner [dict keys $::corners] { read_spef -corner $corner $spef }
 }
+
+# Unused spare flops have their clock pins tied, so check_setup reports them as unclocked. Those pins
+# are passed by the spare rule's names (flow/spares.tcl), and anything else it reports still stops
+# the stage.
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+    set log [utl::teeStringEnd]
+    set left {}
+    set spares 0
+    foreach line [split $log \n] {
+        if {[regexp {^\s+spare_[0-9]+_flop_[0-9]+/CLK$} $line]} {
+            incr spares
+            continue
+        }
+        if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} continue
+        if {[string trim $line] ne ""} { lappend left $line }
+    }
+    if {[llength $left]} { error "check_setup:\n[join $left \n]" }
+    puts "check_setup: clean, $spares unused spare flops with tied clocks"
+}

@@ -5,6 +5,7 @@ HANDOFF_PNR ?= $(HANDOFF_ROOT)/build/pnr
 HANDOFF_VIEWS ?= $(HANDOFF_ROOT)/build/views
 HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_KEPT ?= $(HANDOFF_ROOT)/views
+HANDOFF_KEPT_PINS ?= $(HANDOFF_ROOT)/doc/interface_pins.inc
 HANDOFF_THREADS ?= 2
 
 HANDOFF_MODELS := $(foreach corner,ss tt ff,dmm_top_$(corner).lib dmm_top_$(corner)_min.lib)
@@ -27,7 +28,7 @@ handoff: $(HANDOFF_PNR)/final.gds $(HANDOFF_VIEWS)/dmm_top.lef $(HANDOFF_OUT)/dm
 keep_views: handoff
 	mkdir -p $(HANDOFF_KEPT)
 	cp $(addprefix $(HANDOFF_OUT)/,dmm_top.lef $(HANDOFF_MODELS) dmm_top_pins.csv) $(HANDOFF_KEPT)/
-	cp $(HANDOFF_OUT)/interface_pins.inc $(HANDOFF_ROOT)/doc/interface_pins.inc
+	cp $(HANDOFF_OUT)/interface_pins.inc $(HANDOFF_KEPT_PINS)
 
 # pin list and the bus table of the interface document
 pin_list: $(HANDOFF_OUT)/dmm_top_pins.csv
