@@ -6,6 +6,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 include flow/own_checks.mk
+-include eco/eco.mk
 
 .PHONY: ci model unit smoke bench mutants coverage signoff
 
@@ -37,9 +38,19 @@ mutants:
 coverage:
 	signoff run signoff/dmm.toml --only coverage --out build/signoff/coverage -j $(NUM_CORES)
 
-# everything from a clean checkout: synthesis to GDS and views, the whole sign-off run and our own
-# scripts. SIGNOFF_ARGS=--record writes runs/signoff.csv from a new layout.
+# everything from a clean checkout: the base (synthesis to GDS and views) and its sign-off, then the
+# ECO on the base's routed database and its sign-off, then our own scripts on the ECO's layout (the
+# hand-off) and the scan and floorplan checks on the base as well. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv from new layouts.
 SIGNOFF_ARGS ?=
+ECO_OWN = OWN_DATABASE=$(ECO_PNR)/final.odb OWN_SPEF=$(ECO_VIEWS)/dmm_top.spef OWN_VIEWS=$(ECO_VIEWS)
 signoff: backend handoff
 	signoff run signoff/dmm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) own_checks own_checks_bad
+	$(MAKE) eco_backend
+	signoff run signoff/dmm_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) own_checks own_checks_bad $(ECO_OWN)
+	$(MAKE) own_scan_shift check_floorplan check_floorplan_bad CHECKED=$(PNR)/final.odb
+
+# the committed views of each: the base's in views/base/, release 1.2's (the ECO's) in views/
+keep_base_views:
+	$(MAKE) keep_views HANDOFF_KEPT=$(DMM_ROOT)/views/base HANDOFF_KEPT_PINS=$(DMM_ROOT)/views/base/interface_pins.inc

@@ -1,8 +1,8 @@
 Killarney-DMM back end
 ======================
 
-The back end takes the placed database (build/pnr/6_dpl.odb) through the clock
-tree, timing repair, global and detailed routing, a scripted ECO and fill to the
+The back end takes the placed database (build/pnr/6_dpl.odb) through the spare
+cells, the clock tree, timing repair, global and detailed routing, a scripted ECO and fill to the
 final database, its GDS and the hand-off views. Every stage is an OpenROAD
 session of its own, run by make through flow/stage.sh, and saves a database
 that the next stage reads.
@@ -13,6 +13,9 @@ that the next stage reads.
    * - Target
      - Output
      - Work
+   * - spares
+     - build/pnr/6_spare.odb
+     - spare cell groups placed, tied off and fixed
    * - cts
      - build/pnr/7_cts.odb
      - clock trees for clk and axi_clk, SRAM clocks, balancing
@@ -51,6 +54,88 @@ both corners, with the 10% derate of the common constraints. From the tree on,
 every stage reads dmm_flow.sdc with the tree marked as built, so that the port
 budgets count from the mean register clock arrival, and scan_en stays free so
 that hold repair sees the shift paths as well as the functional ones.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a change found
+after the base masks are made can be wired in metal alone. The mix follows
+what a late change in this block would need. Most such changes land in the
+register slave, the sequencer or the response logic: a new control or status
+bit, a decode of one more address, an enable or a clear. That takes two-input
+decode gates, inverters (every scan flop has only QN, so polarity often has to
+be turned), AND-OR and OR-AND terms for enables and muxes, and flip-flops on
+each clock, because a request made on axi_clk that must act once on clk needs
+a register on both sides (design review R12-2). The library has no 2:1 mux, so
+AO22 serves as the mux, and also as a two-input AND with its inputs paired.
+Each group also carries buffers and a delay cell for the hold and drive fixes
+of the new paths, and one tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - decode, enables
+   * - NOR3x1
+     - 1
+     - three-input decode or clear
+   * - INVx1
+     - 2
+     - polarity
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - enable and select terms
+   * - XOR2x2
+     - 1
+     - compare, toggle, parity
+   * - AO22x1
+     - 1
+     - 2:1 mux, or AND with paired inputs
+   * - BUFx2
+     - 2
+     - port buffer, long wire
+   * - HB1xp67
+     - 1
+     - hold delay
+   * - SDFHx1
+     - 2
+     - a new register on either clock, with scan
+   * - TIELOx1
+     - 1
+     - holds every spare input low
+
+All spares are RVT, like most of the logic, for their leakage. The group is
+18 cells and 2.25 um2. Every spare input is on the group's tie net and every
+output is open. The flops are scan flops whose clock, D, SI and SE are tied,
+so they load no clock net and cost no tree buffer or clock power. A change
+that uses one joins its clock pin to its register's clock net, its SE to
+scan_en, and splices it into a chain on that clock.
+
+The groups stand on a grid of 25.92 by 21.6 um (480 sites by 80 rows) over
+the rows, at least 4 um clear of every SRAM and off the bank channels, so
+that any point of the logic is within about 24 um of a group. Where the
+register, sequencer and response logic sit (the middle 90% of each unit's
+cells after placement, found by name), a second point at the middle of
+each grid cell halves that distance. On release 1.2's placement this gives
+36 grid points and 6 dense points, 42 groups of 756 cells (1.28% of the
+59,058 cells at this stage, about 1.2% of the routed cell count) and 94.3
+um2. They add 94.3 / 30,203 = 0.31 points of utilization, 55.95% to 56.26% of
+the fixed core at the floorplan's count and about 60.5% against release 1.1's
+60.2% routed (stage log of build/pnr/6_spare.odb; the routed figure of
+release 1.2's base is in the README).
+
+flow/spares.tcl places each group as a run of cells at its grid point,
+legalises with the rest of the placement (1.1 um of largest move), marks the
+spares FIXED and sets dont_touch on the gates, the tie cells and the tie nets,
+so that repair, the tree and routing work round them. The flops are left
+free, because a dont_touch flop stops the tree builder. Their tied clocks
+make check_setup report them as unclocked: the stages pass those pins by the
+spare rule's names (spare_NN_flop_N) and stop on any other. The scan reorder
+leaves the spares out of the chains.
 
 Clock trees
 -----------
