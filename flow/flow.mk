@@ -79,10 +79,11 @@ check_floorplan: $(PNR)/1_floorplan.odb $(CHECKED)
 	$(call check_floorplan_on,$(CHECKED)) 2>&1 | grep -E "^(pass|FAIL) |check_floorplan:" | tee $(PNR)/logs/check_floorplan.log
 	grep -q "all passed" $(PNR)/logs/check_floorplan.log
 
-# The check must fail on a copy with a response pin out of the band, and on one with a bank mirrored.
+# The check must fail on a copy with a response pin out of the band, on one with a bank mirrored,
+# and on one with a spare flop on a clock but in no chain.
 check_floorplan_bad: $(PNR)/1_floorplan.odb $(CHECKED)
 	mkdir -p $(PNR)/bad
-	for fault in pin:pin_band macro:macro_orientation; do \
+	for fault in pin:pin_band macro:macro_orientation spare_clock:scan_chains; do \
 	    name=$${fault%%:*}; item=$${fault#*:}; \
 	    (cd $(DMM_ROOT) && env DMM_PLACED=$(CHECKED) DMM_FAULT=$$name DMM_OUTPUT=$(PNR)/bad/$$name.odb \
 	        openroad -no_init -exit scripts/perturb_floorplan.tcl > $(PNR)/bad/$$name.perturb.log 2>&1) || exit 1; \

@@ -48,7 +48,8 @@ own_checks:
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; [ $$failed -eq 0 ]
 
 # Each check must fail on a faulty copy of its input, and on the item that the fault breaks.
-OWN_FAULTS := check_bumps:shifted_map:straps_normal scan_shift:crossed_input:chain_0 four_state:bvalid_reset:s_axi_bvalid \
+OWN_FAULTS := check_bumps:shifted_map:straps_normal scan_shift:crossed_input:chain_0 scan_shift:clocked_spare:all_flops \
+    four_state:bvalid_reset:s_axi_bvalid \
     check_clocks:late_axi_clk:root_balance check_clocks:late_sram:clk_sram_insertion check_outline:short_core:utilization \
     check_vt_share:all_slvt:slvt_share check_pin_bands:resp_pin_up:band_match \
     check_pin_bands:lef_no_symmetry:lef_symmetry check_pin_bands:lef_pin_moved:lef_pins check_models:moved_arc:model_ss \

@@ -206,8 +206,28 @@ proc scan_sinks {net} {
     }
     return $found
 }
+
+# Unused flops of the spare rule, named spare_NN_flop_N and clocked from a spare tie net, stay out
+# of the count. A spare on a clock counts like any other scan flop, so it must be in a chain.
+proc unused_spare {inst} {
+    if {![regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![regexp {^spare_[0-9]+_tie_lo$} [$net getName]]} { return 0 }
+    lassign [driver $net] kind term
+    expr {$kind eq "cell" && [string match TIE* [[[$term getInst] getMaster] getName]]}
+}
 set flops 0
-foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr flops } }
+set unused_spares 0
+set used_spares {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[unused_spare $inst]} {
+        incr unused_spares
+        continue
+    }
+    incr flops
+    if {[string match spare_* [$inst getName]]} { lappend used_spares [$inst getName] }
+}
 set lengths {}
 set chain_faults {}
 set visited [dict create]
@@ -235,6 +255,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         }
         if {[dict exists $visited $object]} { lappend chain_faults "[$object getName] is in two chains"; break }
         dict set visited $object $chain
+        if {[unused_spare $object]} { lappend chain_faults "chain $chain runs through the unused spare [$object getName]" }
         set flop_clock [clock_port [[$object findITerm CLK] getNet]]
         if {$clock ne "" && $flop_clock ne $clock && !$latched} { lappend chain_faults "chain $chain changes clock at [$object getName] without a lockup latch" }
         set clock $flop_clock
@@ -248,8 +269,9 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
 }
 set equal [expr {[llength $lengths] == $target_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
 set complete [expr {[dict size $visited] == $flops}]
+set spare_note "$unused_spares unused spares left out[expr {[llength $used_spares] ? ", [llength $used_spares] spares counted ([join [lrange $used_spares 0 2] {, }])" : ""}]"
 verdict scan_chains [expr {$equal && $complete && [llength $chain_faults] == 0}] \
-    "lengths [join $lengths /], [dict size $visited] of $flops scan flops[expr {[llength $chain_faults] ? ", [join [lrange $chain_faults 0 2] {; }]" : ""}]"
+    "lengths [join $lengths /], [dict size $visited] of $flops scan flops, $spare_note[expr {[llength $chain_faults] ? ", [join [lrange $chain_faults 0 2] {; }]" : ""}]"
 
 # routing layers: nothing of a signal above the top layer
 set top [[[ord::get_db] getTech] findLayer $target_top_layer]

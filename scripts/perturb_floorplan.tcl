@@ -27,6 +27,34 @@ switch $::env(DMM_FAULT) {
             }
         }
     }
+    spare_clock {
+        # An unused spare flop joined to a chained flop's clock and left out of every chain. A
+        # database without spares gets a new flop under the spare rule's name.
+        set clock NULL
+        set spare NULL
+        foreach inst [$block getInsts] {
+            if {![string match SDF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm CLK] getNet]
+            if {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+                if {$spare eq "NULL" && $net ne "NULL" && [string match spare_*_tie_lo [$net getName]]} { set spare $inst }
+            } elseif {$clock eq "NULL" && $net ne "NULL"} {
+                set clock $net
+                set chained $inst
+            }
+        }
+        if {$clock eq "NULL"} { error "no scan flop with a clock" }
+        if {$spare eq "NULL"} {
+            set spare [odb::dbInst_create $block [$chained getMaster] spare_99_flop_0]
+            $spare setLocation {*}[$chained getLocation]
+            $spare setPlacementStatus PLACED
+        }
+        # the spare tie nets are dont_touch
+        set tie [[$spare findITerm CLK] getNet]
+        if {$tie ne "NULL"} { $tie setDoNotTouch 0 }
+        [$spare findITerm CLK] disconnect
+        [$spare findITerm CLK] connect $clock
+        puts "[$spare getName] clocked from [$clock getName] ([$chained getName])"
+    }
     default { error "unknown fault $::env(DMM_FAULT)" }
 }
 write_db $::env(DMM_OUTPUT)
