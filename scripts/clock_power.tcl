@@ -52,6 +52,18 @@ foreach inst [$block getInsts] {
     spread_activity [[$inst findITerm GCLK] getNet] $activity
 }
 
+# Cells of the spare rule whose inputs are all still on a spare tie net. A tied flop clocks nothing,
+# so it is kept apart from the registers.
+proc unused_spare {inst} {
+    if {![regexp {^spare_[0-9]+_} [$inst getName]]} { return 0 }
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || ![regexp {^spare_[0-9]+_tie_lo$} [$net getName]]} { return 0 }
+    }
+    return 1
+}
+
 # one row an instance: name, kind, cell, internal, switching, leakage and total power in W
 set output [open $env(DMM_OUTPUT) w]
 set totals {}
@@ -68,6 +80,8 @@ foreach inst [$block getInsts] {
         # named by the stage that made it
     } elseif {[string match ICG* $master]} {
         set kind gate
+    } elseif {[unused_spare $inst]} {
+        set kind spare
     } elseif {[regexp {^(DFF|SDF)} $master]} {
         set kind register
     } elseif {[[$inst getMaster] isBlock]} {
@@ -79,7 +93,7 @@ foreach inst [$block getInsts] {
     if {$sta_inst eq "NULL"} continue
     set figures [sta::instance_power $sta_inst [sta::cmd_scene]]
     puts $output [join [list $name $kind $master {*}$figures] \t]
-    set key [expr {[regexp {^(gate|register|sram|other)$} $kind] ? $kind : "$kind $master"}]
+    set key [expr {[regexp {^(gate|register|sram|spare|other)$} $kind] ? $kind : "$kind $master"}]
     dict lappend totals $key [lindex $figures 3]
 }
 close $output
@@ -91,7 +105,7 @@ foreach key [lsort [dict keys $totals]] {
     set values [dict get $totals $key]
     set sum [expr {[tcl::mathop::+ {*}$values] * 1e3}]
     puts [format "clock_power: %-40s %6d cells %8.3f mW" $key [llength $values] $sum]
-    if {![regexp {^(register|sram|other)$} [lindex $key 0]]} { set clock_total [expr {$clock_total + $sum}] }
+    if {![regexp {^(register|sram|spare|other)$} [lindex $key 0]]} { set clock_total [expr {$clock_total + $sum}] }
     if {[lindex $key 0] ne "sram"} { set cells_total [expr {$cells_total + $sum}] }
 }
 puts [format "clock_power: clock cells %.3f mW, standard cells %.3f mW" $clock_total $cells_total]

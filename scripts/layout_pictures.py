@@ -162,12 +162,22 @@ if untraced:
 # the logic that synthesis made has flat names.
 unit_name = re.compile(r"^([A-Za-z_][A-Za-z0-9_]*)(?:\[\d+\])?\.")
 register_master = re.compile(r"(SDF|DFF|DLL|ICG)")
+# Cells of the spare rule whose inputs are all still on a spare tie net. A used spare takes its
+# place in the units like any other cell.
+spare_name = re.compile(r"spare_\d+_")
+spare_tie = re.compile(r"spare_\d+_tie_lo$")
+input_pins = defaultdict(list)
+for (inst, pin), net in pin_nets.items():
+    if inst != "PIN" and not is_output(inst, pin):
+        input_pins[inst].append(net)
 category = {}
 unit = {}
 for name, (master, x, y, orient) in components.items():
     match = unit_name.match(name)
     if re.match(r"(FILLER|TAPCELL|DECAP)", master):
         category[name] = "fill and taps"
+    elif spare_name.match(name) and all(spare_tie.match(net) for net in input_pins[name]):
+        category[name] = "SPARE"
     elif masters[master]["block"]:
         category[name] = "SRAM"
     elif re.match(r"(BUF|INV|CKINV|HB)", master) and any(
@@ -314,6 +324,7 @@ for name in register_units:
 sram_layer = picture.layer(0xfff3c4, 0x404040, line=2)
 clock_layer = picture.layer(0x000000)
 hold_layer = picture.layer(0xe31a1c)
+spare_layer = picture.layer(0xff00ff, line=2)
 counts = Counter()
 for name, kind in category.items():
     if kind == "fill and taps":
@@ -325,6 +336,8 @@ for name, kind in category.items():
         layer = clock_layer
     elif kind == "hold buffers":
         layer = hold_layer
+    elif kind == "SPARE":
+        layer = spare_layer
     elif name not in unit:
         layer = unassigned_layer
         kind = "no unit"
@@ -340,7 +353,8 @@ picture.legend_y -= dbu
 for name in register_units:
     picture.legend(unit_layers[name], f"{name} ({counts[name]})")
 for label, layer, kind in (("SRAM", sram_layer, "SRAM"), ("clock tree cells", clock_layer, "clock tree"),
-                           ("hold buffers", hold_layer, "hold buffers"), ("logic, no unit", unassigned_layer, "no unit"),
+                           ("hold buffers", hold_layer, "hold buffers"), ("SPARE", spare_layer, "SPARE"),
+                           ("logic, no unit", unassigned_layer, "no unit"),
                            ("fill and taps", fill_layer, "fill and taps")):
     picture.legend([layer], f"{label} ({counts[kind]})")
 picture.save("units.png")

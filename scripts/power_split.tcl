@@ -124,6 +124,18 @@ proc is_register {master} {
     regexp {^(DFF|SDF|DLL|DHL|ASYNC)} $master
 }
 
+# Cells of the spare rule whose inputs are all still on a spare tie net. Tied flops have no clock
+# to be grouped by, so spares get roles of their own.
+proc unused_spare {inst} {
+    if {![regexp {^spare_[0-9]+_} [$inst getName]]} { return 0 }
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || ![regexp {^spare_[0-9]+_tie_lo$} [$net getName]]} { return 0 }
+    }
+    return 1
+}
+
 proc is_clock_buffer {master} {
     regexp {^(BUF|INV|CKINV|HB)} $master
 }
@@ -217,7 +229,7 @@ set sum_sequential 0.0
 set sum_macro 0.0
 set sum_combinational 0.0
 set sram_specified 0.0
-foreach role {clock_buffers dummy_loads gates registers srams holds ports repairs logic fill} { set $role {} }
+foreach role {clock_buffers dummy_loads gates registers srams holds ports repairs logic fill spare_flops spare_cells} { set $role {} }
 dict for {name inst} $instances {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
@@ -233,6 +245,12 @@ dict for {name inst} $instances {
         set sum_clock [expr {$sum_clock + $power($name)}]
     } elseif {[string match ICG* $master]} {
         error "power_split: clock gate $name is on no clock tree"
+    } elseif {[unused_spare $inst] && [is_register $master]} {
+        lappend spare_flops $name
+        set sum_sequential [expr {$sum_sequential + $power($name)}]
+    } elseif {[unused_spare $inst]} {
+        lappend spare_cells $name
+        set sum_combinational [expr {$sum_combinational + $power($name)}]
     } elseif {[is_register $master]} {
         lappend registers $name
         set sum_sequential [expr {$sum_sequential + $power($name)}]
@@ -479,11 +497,13 @@ puts [format "%-40s  %8d  %9.3f  %-14s" "clock buffers" [llength $clock_buffers]
 puts [format "%-40s  %8d  %9.3f  %-14s" "clock tree dummy loads" [llength $dummy_loads] [total $dummy_loads] clock]
 puts [format "%-40s  %8d  %9.3f  %-14s" "clock gates" [llength $gates] [total $gates] clock]
 puts [format "%-40s  %8d  %9.3f  %-14s" "registers and latches" [llength $registers] [total $registers] sequential]
+puts [format "%-40s  %8d  %9.3f  %-14s" "unused spare flops" [llength $spare_flops] [total $spare_flops] sequential]
 puts [format "%-40s  %8d  %9.3f  %-14s" "hold cells" [llength $holds] [total $holds] combinational]
 puts [format "%-40s  %8d  %9.3f  %-14s" "port buffers" [llength $ports] [total $ports] combinational]
 puts [format "%-40s  %8d  %9.3f  %-14s" "placement and repair buffers" [llength $repairs] [total $repairs] combinational]
 puts [format "%-40s  %8d  %9.3f  %-14s" "logic" [llength $logic] [total $logic] combinational]
 puts [format "%-40s  %8d  %9.3f  %-14s" "fill, tap and end cells" [llength $fill] [total $fill] combinational]
+puts [format "%-40s  %8d  %9.3f  %-14s" "unused spare gates and ties" [llength $spare_cells] [total $spare_cells] combinational]
 puts [format "%-40s  %8d  %9.3f  %-14s" "SRAMs, their models" [llength $srams] [total $srams] macro]
 puts [format "%-40s  %8s  %9.3f  %-14s" "SRAMs, specified" "" $sram_specified macro]
 puts [rule $widths]
