@@ -289,7 +289,13 @@ the targets: utilization at the floorplan within 0.005 of 0.56, aspect within
 each macro's pins facing a channel of its own inside the core, pin sides, the
 matching west and east bands, no north pin, eight chains of lengths within one, every scan flop in exactly one chain, a
 clock change only through a lockup latch, and nothing of a signal above M7.
+The unused spare flops, named spare_NN_flop_N and clocked from a spare tie
+net, are left out of the chain count, and the check says how many. A spare
+flop on a clock counts like any other and must be in a chain.
 make check_floorplan_bad moves one response pin 10 um above the band in a copy,
-and mirrors one bank in another, and fails unless the check fails on each. make
+mirrors one bank in another, and joins an unused spare flop's clock pin to a
+clock net in a third (on a database without spares, such as the stitched one,
+it adds a clocked flop under the spare rule's name), and fails unless the check
+fails on each. make
 flow_ci runs the stages through the stitch and both floorplan targets on the
 stitched database, and make early runs sign-off's early checks on the placed one.
