@@ -293,9 +293,9 @@ The unused spare flops, named spare_NN_flop_N and clocked from a spare tie
 net, are left out of the chain count, and the check says how many. A spare
 flop on a clock counts like any other and must be in a chain.
 make check_floorplan_bad moves one response pin 10 um above the band in a copy,
-mirrors one bank in another, and joins an unused spare flop's clock pin to a
-clock net in a third (on a database without spares, such as the stitched one,
-it adds a clocked flop under the spare rule's name), and fails unless the check
-fails on each. make
+mirrors one bank in another, joins an unused spare flop's clock pin to a clock
+net in a third (on a database without spares, such as the stitched one, it adds
+a clocked flop under the spare rule's name), and adds an M8 segment to a signal
+net in a fourth, and fails unless the check fails on each. make
 flow_ci runs the stages through the stitch and both floorplan targets on the
 stitched database, and make early runs sign-off's early checks on the placed one.

@@ -80,10 +80,10 @@ check_floorplan: $(PNR)/1_floorplan.odb $(CHECKED)
 	grep -q "all passed" $(PNR)/logs/check_floorplan.log
 
 # The check must fail on a copy with a response pin out of the band, on one with a bank mirrored,
-# and on one with a spare flop on a clock but in no chain.
+# on one with a spare flop on a clock but in no chain, and on one with a signal wire on M8.
 check_floorplan_bad: $(PNR)/1_floorplan.odb $(CHECKED)
 	mkdir -p $(PNR)/bad
-	for fault in pin:pin_band macro:macro_orientation spare_clock:scan_chains; do \
+	for fault in pin:pin_band macro:macro_orientation spare_clock:scan_chains high_wire:routing_layers; do \
 	    name=$${fault%%:*}; item=$${fault#*:}; \
 	    (cd $(DMM_ROOT) && env DMM_PLACED=$(CHECKED) DMM_FAULT=$$name DMM_OUTPUT=$(PNR)/bad/$$name.odb \
 	        openroad -no_init -exit scripts/perturb_floorplan.tcl > $(PNR)/bad/$$name.perturb.log 2>&1) || exit 1; \

@@ -284,13 +284,16 @@ foreach term [$block getBTerms] {
         }
     }
 }
+# A routed net's wire is read through the decoder, since dbWire has no list of its shapes.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top getRoutingLevel]} { lappend high [$net getName]; break }
-        }
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top getRoutingLevel]} { lappend high [$net getName]; break }
     }
 }
 verdict routing_layers [expr {[llength $high] == 0}] \

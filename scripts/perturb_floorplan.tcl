@@ -55,6 +55,26 @@ switch $::env(DMM_FAULT) {
         [$spare findITerm CLK] connect $clock
         puts "[$spare getName] clocked from [$clock getName] ([$chained getName])"
     }
+    high_wire {
+        # a 2 um M8 segment added to the first signal net's wire
+        set net NULL
+        foreach candidate [$block getNets] {
+            if {[$candidate getSigType] eq "SIGNAL" && [llength [$candidate getITerms]]} { set net $candidate; break }
+        }
+        lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+        set encoder [odb::dbWireEncoder]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            $encoder begin [odb::dbWire_create $net]
+        } else {
+            $encoder append $wire
+        }
+        $encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+        $encoder addPoint $x $y
+        $encoder addPoint [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
+        $encoder end
+        puts "[$net getName] has an M8 segment"
+    }
     default { error "unknown fault $::env(DMM_FAULT)" }
 }
 write_db $::env(DMM_OUTPUT)
