@@ -36,7 +36,7 @@ own_check_vt_share:
 own_check_pin_bands:
 	@$(call own_run,check_pin_bands,DMM_DATABASE=$(OWN_DATABASE) DMM_LEF=$(OWN_LEF) $(OWN_TCL) scripts/check_pin_bands.tcl)
 own_check_bumps:
-	@$(call own_run,check_bumps,DMM_DATABASE=$(OWN_DATABASE) DMM_CONFIG=signoff/dmm.toml $(OWN_TCL) scripts/check_bumps.tcl)
+	@$(call own_run,check_bumps,DMM_DATABASE=$(OWN_DATABASE) DMM_CONFIG=signoff/dmm_common.toml $(OWN_TCL) scripts/check_bumps.tcl)
 own_check_models:
 	@$(call own_run,check_models,DMM_DATABASE=$(OWN_DATABASE) DMM_VIEWS=$(OWN_VIEWS) DMM_WORK=$(OWN_BUILD)/models $(OWN_TCL) scripts/check_models.tcl)
 
