@@ -13,7 +13,8 @@ set reports $::env(DMM_REPORTS)
 file mkdir $reports
 
 proc cell {name} {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
     if {$inst eq "NULL"} { error "no cell $name" }
     return $inst
 }
@@ -47,10 +48,13 @@ proc source_of {net} {
     }
 }
 
-# nets whose pins change, for the router
+# nets whose pins change, for the router and the record (all of them, and those of this round)
 set touched [dict create]
+set round_nets [dict create]
 proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+    if {$net eq "NULL"} return
+    dict set ::touched [$net getName] $net
+    dict set ::round_nets [$net getName] $net
 }
 
 proc join_pin {inst pin net} {
@@ -285,7 +289,7 @@ puts "eco: [llength $used] spares used, [dict size $touched] nets whose pins cha
 # and the detailed router draw them again.
 proc reroute_touched {} {
     global_route -start_incremental
-    dict for {name net} $::touched {
+    dict for {name net} $::round_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
@@ -300,7 +304,6 @@ set ::clock_tree_built 1
 read_constraints $root/constraints/dmm_flow.sdc
 set eco(hold_floor) 2.0
 set eco(setup_floor) 10.0
-set eco(hold_target) 12.0
 proc endpoint_pins {} {
     set pins {}
     foreach entry $::used {
@@ -312,26 +315,31 @@ proc endpoint_pins {} {
     return [lsort -unique $pins]
 }
 proc pin_slack {pin corner kind} {
-    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} { set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]] }
     if {![llength $found]} { error "no pin $pin" }
     set paths [find_timing_paths -to $found -path_delay $kind -scenes $corner -group_path_count 1]
     if {![llength $paths]} { return inf }
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
+# Each endpoint short of its target gets the nearest spare delay cell ahead of its pin, or a spare
+# buffer once the delay cells run out. Returns the number of endpoints short.
 set delays 0
-for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -global_routing
+proc short_endpoints {label target} {
     set short {}
     foreach pin [endpoint_pins] {
         set hold [pin_slack $pin fast min]
         set setup [pin_slack $pin slow max]
-        puts [format "eco round %d: %-48s hold %7.1f ps at FF, setup %7.1f ps at SS" $round $pin $hold $setup]
-        if {$hold < $eco(hold_target)} { lappend short $pin }
+        puts [format "eco %s: %-48s hold %7.1f ps at FF, setup %7.1f ps at SS" $label $pin $hold $setup]
+        if {$hold < $target} { lappend short $pin }
     }
-    if {![llength $short]} break
+    return $short
+}
+proc delay_endpoints {pins} {
+    set ::round_nets [dict create]
     global_route -start_incremental
-    foreach pin $short {
+    foreach pin $pins {
         regexp {^(.*)/([^/]+)$} $pin -> name pin_name
         set inst [cell $name]
         set net [pin_net $inst $pin_name]
@@ -339,15 +347,26 @@ for {set round 1} {$round <= 3} {incr round} {
             set delay [take_spare buf [centre $inst] hold_$name/$pin_name]
         }
         join_pin $delay A $net
-        set delayed [new_net hold_[incr delays]]
-        [lindex [lmap term [$delay getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0] connect $delayed
+        set delayed [new_net hold_[incr ::delays]]
+        foreach term [$delay getITerms] {
+            if {[$term isOutputSignal]} { $term connect $delayed }
+        }
         join_pin $inst $pin_name $delayed
     }
-    dict for {name net} $::touched {
+    dict for {name net} $::round_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
+}
+
+# Before detailed routing the wires are placement estimates (a routed database loads no global
+# routes for the estimator), so the target carries 10 ps over the floor for the estimate's error.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set short [short_endpoints "global route $round" [expr {$eco(hold_floor) + 10.0}]]
+    if {![llength $short]} break
+    delay_endpoints $short
 }
 
 # Detailed route. The router can stop with DRT-1231 on a pin next to the change; only the change's
@@ -374,9 +393,24 @@ proc route_change {attempts} {
     }
     error "the change did not route in $attempts attempts"
 }
-route_change 3
-puts "router violations [detailed_route_num_drvs]"
-if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
+proc route_and_extract {} {
+    route_change 3
+    puts "router violations [detailed_route_num_drvs]"
+    if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
+    write_db $::env(DMM_OUTPUT)
+    exec env DMM_INPUT=$::env(DMM_OUTPUT) DMM_SPEF=$::reports/eco.spef DMM_THREADS=$::env(DMM_THREADS) FLOW_HOME=$::env(FLOW_HOME) \
+        openroad -no_init -exit -threads $::env(DMM_THREADS) [file join $::root flow extract.tcl] >@ stdout 2>@ stderr
+    foreach corner [dict keys $::corners] { read_spef -corner $corner $::reports/eco.spef }
+}
+
+# Routed, and repaired again on the extraction to the floor and 1 ps, twice at most
+route_and_extract
+for {set round 1} {$round <= 2} {incr round} {
+    set short [short_endpoints "routed $round" [expr {$eco(hold_floor) + 1.0}]]
+    if {![llength $short]} break
+    delay_endpoints $short
+    route_and_extract
+}
 
 # record: the spares used, the base nets touched
 set record [open $reports/eco_spares.txt w]
@@ -389,13 +423,5 @@ dict for {name net} $touched {
 }
 close $record
 puts "eco: [llength $used] spares used, [llength [lsearch -all -inline -not [dict keys $touched] eco_*]] base nets touched"
-write_db $::env(DMM_OUTPUT)
-
-# routed timing of the new paths on the extraction
-exec env DMM_INPUT=$::env(DMM_OUTPUT) DMM_SPEF=$reports/eco.spef DMM_THREADS=$::env(DMM_THREADS) FLOW_HOME=$::env(FLOW_HOME) \
-    openroad -no_init -exit -threads $::env(DMM_THREADS) [file join $root flow extract.tcl] >@ stdout 2>@ stderr
-foreach corner [dict keys $::corners] { read_spef -corner $corner $reports/eco.spef }
-foreach pin [endpoint_pins] {
-    puts [format "eco routed: %-48s hold %7.1f ps at FF, setup %7.1f ps at SS" $pin [pin_slack $pin fast min] [pin_slack $pin slow max]]
-}
+short_endpoints routed [expr {$eco(hold_floor) + 1.0}]
 report_slack_summary eco
