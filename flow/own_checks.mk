@@ -10,10 +10,13 @@ OWN_SPEF ?= $(wildcard $(OWN_ROOT)/build/views/dmm_top.spef)
 # the hand-off views whose Liberty models check_models compares
 OWN_VIEWS ?= $(OWN_ROOT)/build/views
 OWN_LEF ?= $(OWN_VIEWS)/dmm_top.lef
+# sign-off's report on the hand-off's layout (release 1.2's ECO), for clock_arcs
+OWN_REPORT ?= $(OWN_ROOT)/build/signoff/dmm_eco/report.json
 OWN_BUILD := $(OWN_ROOT)/build/own
 OWN_TCL = env DMM_THREADS=$(OWN_THREADS) openroad -no_init -exit -threads $(OWN_THREADS)
 
 OWN_CHECKS := scan_shift four_state check_clocks check_outline check_vt_share check_pin_bands check_bumps check_models
+OWN_CHECKS += clock_arcs
 
 .PHONY: own_checks own_checks_bad $(addprefix own_,$(OWN_CHECKS))
 
@@ -39,6 +42,8 @@ own_check_bumps:
 	@$(call own_run,check_bumps,DMM_DATABASE=$(OWN_DATABASE) DMM_CONFIG=signoff/dmm.toml $(OWN_TCL) scripts/check_bumps.tcl)
 own_check_models:
 	@$(call own_run,check_models,DMM_DATABASE=$(OWN_DATABASE) DMM_VIEWS=$(OWN_VIEWS) DMM_WORK=$(OWN_BUILD)/models $(OWN_TCL) scripts/check_models.tcl)
+own_clock_arcs:
+	@$(call own_run,clock_arcs,DMM_THREADS=$(OWN_THREADS) DMM_REPORT=$(OWN_REPORT) DMM_VIEWS=$(OWN_VIEWS) DMM_DATABASE=$(OWN_DATABASE) DMM_SPEF=$(OWN_SPEF) python3 scripts/clock_arcs.py)
 
 # every check, even after one has failed
 own_checks:
@@ -53,6 +58,7 @@ OWN_FAULTS := check_bumps:shifted_map:straps_normal scan_shift:crossed_input:cha
     check_vt_share:all_slvt:slvt_share check_pin_bands:resp_pin_up:band_match \
     check_pin_bands:lef_no_symmetry:lef_symmetry check_pin_bands:lef_pin_moved:lef_pins check_models:moved_arc:model_ss \
     check_models:tree_with_driver:clock_tree_ss
+OWN_FAULTS += clock_arcs:late_tree:arcs_tt
 
 own_checks_bad:
 	@mkdir -p $(OWN_BUILD)/bad; missed=0; for entry in $(OWN_FAULTS); do \
