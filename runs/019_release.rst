@@ -68,3 +68,122 @@ must fail. All twelve failed as they should::
     FAILS  check_models with tree_with_driver: FAIL clock_tree_ss largest difference +19.7 ps at clk min_clock_tree_path (limit 10 ps)
 
 The whole command ended with exit 0 at 02:53, an hour after it started.
+
+Clock-tree arcs at every corner
+-------------------------------
+
+The record above shows the clock-tree arcs at SS alone, and check_models
+takes its flat figures from the same arrival procedure that wrote the arcs.
+The own check clock_arcs (scripts/clock_arcs.py) compares them with sign-off's
+own clock arrival instead. It was run after the release, on this build's
+sign-off report (build/signoff/dmm/report.json of run 019), the committed
+models of b257f0f and copies of run 018's final database and SPEF, with the
+commit that adds the check::
+
+    make own_clock_arcs OWN_REPORT=.../signoff/dmm/report.json OWN_VIEWS=... \
+        OWN_DATABASE=.../final.odb OWN_SPEF=.../dmm_top.spef OWN_THREADS=2
+
+Sign-off's clock_arrival_CLOCK_func_CORNER_ns is the mean, over the registers
+of that clock (flip-flops and the scan lockup latch, SRAMs apart: 10,879 on
+clk, 54 on axi_clk), of each clock pin's rising arrival, taken at the midpoint
+of its early and late arrival and timed with the BUFx4_ASAP7_75t_R of the
+locked limits on the clock port. Sign-off's per-register rows
+(timing/func/CORNER/sta.tsv) average to the figure, and the check fails if
+they do not. The models carry no mean. Their arcs are scalar tables, the same
+in the late and early library, and give the earliest (min_clock_tree_path) and
+latest (max_clock_tree_path) register less the driver. So the check compares
+them with the earliest and latest of sign-off's rows, less the driver, and
+the mean only has to lie between them.
+
+The driver's delay is measured in one openroad session per corner on the
+routed database and its SPEF: the rising arrival at the clock port's nearest
+load with sign-off's driver, less the same arrival with no driver at all. The
+session's mean with the driver must equal report.json's figure within 0.01 ps
+(it does, to 0.001 ps at every corner).
+
+.. list-table:: Clock-tree arcs against sign-off, rising edge, run 019 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sign-off mean
+     - Driver
+     - Mean less driver
+     - Earliest, latest less driver
+     - Arcs (min, max)
+     - Difference
+   * - clk
+     - SS
+     - 284.651
+     - 18.158
+     - 266.493
+     - 247.847, 292.124
+     - 246.263, 290.541
+     - -1.584, -1.584
+   * - clk
+     - TT
+     - 213.469
+     - 10.602
+     - 202.867
+     - 186.959, 219.881
+     - 185.338, 218.260
+     - -1.621, -1.621
+   * - clk
+     - FF
+     - 175.444
+     - 7.026
+     - 168.418
+     - 152.926, 184.115
+     - 151.248, 182.436
+     - -1.678, -1.678
+   * - axi_clk
+     - SS
+     - 283.336
+     - 2.010
+     - 281.327
+     - 279.689, 284.019
+     - 279.610, 283.940
+     - -0.080, -0.080
+   * - axi_clk
+     - TT
+     - 206.217
+     - 1.293
+     - 204.924
+     - 202.646, 208.562
+     - 202.562, 208.478
+     - -0.084, -0.084
+   * - axi_clk
+     - FF
+     - 162.263
+     - 0.975
+     - 161.288
+     - 158.833, 165.222
+     - 158.744, 165.133
+     - -0.089, -0.090
+
+::
+
+    PASS arcs_ss 8 rising clock-tree arcs, largest difference -1.584 ps at clk min_clock_tree_path in dmm_top_ss.lib (limit 2.7 ps)
+    PASS arcs_tt 8 rising clock-tree arcs, largest difference -1.621 ps at clk max_clock_tree_path in dmm_top_tt.lib (limit 2.7 ps)
+    PASS arcs_ff 8 rising clock-tree arcs, largest difference -1.678 ps at clk max_clock_tree_path in dmm_top_ff.lib (limit 2.7 ps)
+    clock_arcs: all passed
+
+The limit is the 2.7 ps within which the port arcs agreed with sign-off in
+this run, because the parent times those arcs from the same clock pin. Every
+arc reads early by the same amount at all three corners, and that amount is
+the wire from the pin to its nearest load (1.58 to 1.68 ps on clk, 0.08 to
+0.09 ps on axi_clk, as timed with no driver). The arcs take that wire out with
+the driver on purpose (integration notes, Insertion delay), so this is the
+definition and not an error of the writer. Note also that the whole tree is
+faster by more than the driver's delay when the driver is removed (25.6 ps on
+clk at SS against 18.2 ps), because the BUFx4's slew slows the first stage.
+The arcs keep that slew, which holds for an SM driver of similar strength.
+
+The bad input late_tree moves the clk max arc of copies of the TT models 10 ps
+later, and the check fails on it::
+
+    FAILS  clock_arcs with late_tree: FAIL arcs_tt 8 rising clock-tree arcs, largest difference +8.379 ps at clk max_clock_tree_path in dmm_top_tt.lib (limit 2.7 ps)
+
+Not compared: the falling-edge arcs, since sign-off records rising arrivals
+alone. The check has not yet run on release 1.2's layout, whose sign-off
+report (build/signoff/dmm_eco/report.json) is its default input.

@@ -8,15 +8,16 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 CLOCKS = ("clk", "axi_clk")
 MODE = "func"
 
 # The port arcs of the models agree with sign-off's timing within 2.7 ps (runs 018 and 019), and the
-# parent times those arcs from the clock pin, so a clock-tree arc is held to the same error. Note that
-# the arcs take the wire from the pin to its first load out with the driver (1.6 ps on clk), which
-# this limit must take.
+# parent times those arcs from the clock pin, so a clock-tree arc is held to the same error. The arcs
+# take the wire from the pin to its first load out with the driver, so they read that wire's delay
+# early here (1.6 ps on clk in run 019).
 LIMIT_PS = 2.7
 
 sys.stdout.reconfigure(line_buffering=True)
@@ -114,7 +115,6 @@ close $output
 def driver_cell():
     """The driver that the locked limits give the functional ports."""
     path = os.path.join(root, "signoff", "dmm.limits.toml")
-    import tomllib
     with open(path, "rb") as source:
         limits = tomllib.load(source)
     for entry in limits.get("timing", {}).get("port", []):
