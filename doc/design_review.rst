@@ -4,7 +4,8 @@ Design review
 The plan of Killarney-DMM was reviewed before design work by engineers who had
 no part in it, working concrete cases through the plan. A second reading of the
 plan later added three cases (R2-1 to R2-3), and the plan of release 1.1
-(power and cell recovery) was read the same way (R11-1 to R11-5). Each finding below has its failing
+(power and cell recovery) was read the same way (R11-1 to R11-5), as was the
+plan of release 1.2 (spare cells and a metal-only ECO, R12-1 to R12-6). Each finding below has its failing
 case, its severity, the fix now in the design, and the test or run that covers
 it. Test names are the testbench runs (``+test=NAME``) described in the test
 plan (tb/README.rst), the reference model's tests (``model/test_dmm_model.py``),
@@ -193,3 +194,72 @@ assertions in the RTL, and sign-off runs.
        ECO stage of run 016; the gate enables measured by
        scripts/gate_enable_slack.tcl in run 017 (pipe_gate +101.9 ps,
        resp.entry[0].gate +45.0 ps, runs/017_trial_drivers_and_split.rst)
+   * - R12-1
+     - The locked bench's write_outcome answers SLVERR for any write other
+       than 0x00, and its register test writes all ones to 0x04 to 0x1C, so
+       the ECO's OKAY at 0x04 fails the bench and the gate simulation
+       ("response 0, expected 2").
+     - serious
+     - The ECO's patch changes a copy of the bench (eco/status_clear_tb.patch):
+       OKAY at 0x04, the clear checked there, a test for each new row of the
+       interface's outcomes table in the registers, reset_core and reset_axi
+       runs. It was written from the specification before the RTL patch.
+       tb/ stays as locked and runs on the base.
+     - the patched bench fails on the frozen RTL (3 of 12 runs) and passes
+       on the patched RTL (signoff/dmm_eco.toml, bench, gate simulation,
+       coverage, mutants); runs/020_base_and_eco.rst
+   * - R12-2
+     - A write to 0x04 done at axi_clk edge A leaves a clear formed on axi_clk
+       high at the clk edges A + 1 ns and A + 2 ns. An event in the cycle
+       before A + 1 ns sets the bit there and the clear takes it out again at
+       A + 2 ns.
+     - serious
+     - The clear acts at one clk edge per write: a clk register
+       (clear_armed) holds the request's complement from the edge before,
+       and the clear is the request and clear_armed. An event in the cycle
+       that ends at the clear edge wins (Specification, Clearing the sticky
+       bits).
+     - registers run: conservative events ending at the clear edge and at
+       the edge after it leave the bit set; the planted fault of a held clear
+       (eco/faults/clear_held.patch) fails the bench in sign-off's faults
+       check
+   * - R12-3
+     - 32 of the 54 axi_clk registers sit behind regs.read_gate, so a spare
+       flop joined to the nearest axi_clk leaf may load only on reads.
+     - serious
+     - Each used spare flop joins the clock net of its register in the
+       patched synthesis: write_value[3] and clear_request that of
+       regs.write_value[2], clear_armed that of regs.conservative_seen
+       (eco/status_clear.tcl).
+     - equivalence and gate simulation of the ECO's netlist against the
+       patched RTL (signoff/dmm_eco.toml); runs/020_base_and_eco.rst
+   * - R12-4
+     - The 1.2 views are the ECO's (s_axi_wdata[3] gains a load and arcs), so
+       one views folder fails the base's rebuilt check, and one build folder
+       for both compares the ECO's views with themselves.
+     - serious
+     - The base keeps its views in views/base/, built into build/handoff;
+       the ECO's go to views/ from build/eco/handoff, each with its own
+       [[rebuilt]] entries.
+     - rebuilt in the base's and the ECO's sign-off runs
+   * - R12-5
+     - The scan checks count every scan flop against the chained ones, so
+       unchained SDFH spares fail them; plain flops as spares would pass the
+       base but leave the ECO's new registers unscanned.
+     - serious
+     - Spares are SDFH with D, SI, SE and CLK tied. scan_shift and the
+       floorplan check leave out only flops named by the spare rule whose
+       clock is on a spare tie net. The ECO joins each used spare's SE to
+       scan_en and splices it between two flops of a chain on its own
+       clock.
+     - scan_shift and check_floorplan on the base and the ECO, each failing
+       on a bad input with a clocked, unchained spare (own_checks_bad,
+       check_floorplan_bad)
+   * - R12-6
+     - s_axi_wdata[3] must reach a spare buffer first, or the electrical
+       check's port-buffer item fails, and dmm_eco.toml must not list it as
+       an unread input.
+     - minor
+     - The ECO takes a spare BUFx2 as the port's first load, and only the
+       base's configuration lists the input as unread.
+     - electrical and structure in the ECO's sign-off run
