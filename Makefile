@@ -44,12 +44,18 @@ coverage:
 # runs/signoff.csv from new layouts.
 SIGNOFF_ARGS ?=
 ECO_OWN = OWN_DATABASE=$(ECO_PNR)/final.odb OWN_SPEF=$(ECO_VIEWS)/dmm_top.spef OWN_VIEWS=$(ECO_VIEWS)
-signoff: backend handoff
-	signoff run signoff/dmm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) eco_backend
-	signoff run signoff/dmm_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+.PHONY: signoff_base signoff_eco
+signoff: signoff_base signoff_eco
 	$(MAKE) own_checks own_checks_bad $(ECO_OWN)
 	$(MAKE) own_scan_shift check_floorplan check_floorplan_bad CHECKED=$(PNR)/final.odb
+
+# The ECO starts from the base's routed database, so with make -j2 its build runs beside the base's
+# sign-off run.
+signoff_base: backend handoff
+	signoff run signoff/dmm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+
+signoff_eco: eco_backend
+	signoff run signoff/dmm_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # the committed views of each: the base's in views/base/, release 1.2's (the ECO's) in views/
 keep_base_views:
