@@ -8,7 +8,7 @@ threads=${NUM_CORES:-8}
 
 # every step of both groups, so that a step that is never reached counts as failed
 flow_steps="synth place check_floorplan check_floorplan_bad early"
-test_steps="model unit coverage bench mutants"
+test_steps="model unit eco_bench coverage bench mutants"
 
 # The line gives the wall time and the CPU time of the step and all that it started, so that a
 # step slowed by a loaded machine can be told from one that grew.
@@ -50,9 +50,10 @@ flow_group() {
     placed_checks
 }
 
-# Icarus unit benches, on one thread
+# Icarus unit benches on one thread, then the ECO configuration's bench on the patched copy
 unit_lane() {
     step unit make unit
+    step eco_bench make eco_bench NUM_CORES=2
 }
 
 # model, unit benches and the sign-off bench, coverage (from RTL freeze on) and mutants
