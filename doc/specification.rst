@@ -918,3 +918,10 @@ and clock gating). The outline of the freeze is kept. Synthesis of that RTL
 um2 by cell footprint (3.7 um2 more) and 87 clock gates in place of 83. The
 cells and macros then fill (8,169.7 + 8,730) / 30,203 = 55.95% of the fixed
 core, against 55.94% for release 1.0.
+
+Release 1.2 keeps release 1.1's RTL in rtl/ for its base layers, which add
+only spare cells. The one change of 1.2, STATUS bits 3:2 made
+write-one-to-clear (Clearing the sticky bits), is the patch in eco/, applied
+by make to a copy of the RTL and wired in metal from the spares. Synthesis of
+the patched copy (make eco_synth) gives 59,334 standard cells, which serve
+only equivalence: the layout keeps the base's cells.

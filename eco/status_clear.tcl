@@ -283,6 +283,24 @@ proc splice {flop} {
 set spliced {}
 foreach flop [list $value3 $request $armed] { splice $flop }
 
+# A base net that lost its last load (the inverter that fed conservative_seen's old feedback term)
+# goes, and its driver's output is left open: the router refuses a net with no load (DRT-0222).
+set emptied {}
+dict for {name net} $touched {
+    set loads [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    foreach term [$net getITerms] { $term disconnect }
+    lappend emptied $name
+    dict unset touched $name
+    dict unset round_nets $name
+    odb::dbNet_destroy $net
+}
+puts "eco: nets left without a load and removed: $emptied"
 puts "eco: [llength $used] spares used, [dict size $touched] nets whose pins change"
 
 # Route the change: the wires of every net whose pins changed go, and the incremental global route
@@ -421,6 +439,7 @@ set record [open $reports/eco_nets.txt w]
 dict for {name net} $touched {
     puts $record [expr {[string match eco_* $name] ? "new\t$name" : "base\t$name"}]
 }
+foreach name $emptied { puts $record "removed\t$name" }
 close $record
 puts "eco: [llength $used] spares used, [llength [lsearch -all -inline -not [dict keys $touched] eco_*]] base nets touched"
 short_endpoints routed [expr {$eco(hold_floor) + 1.0}]

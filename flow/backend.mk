@@ -17,7 +17,7 @@ BACKEND_OPENROAD = env FLOW_HOME=$(FLOW_HOME) DMM_THREADS=$(BACKEND_THREADS) DMM
 BACKEND_TCL := $(FLOW)/backend_setup.tcl $(FLOW)/setup.tcl $(FLOW)/settings.tcl
 BACKEND_SDC := $(addprefix $(DMM_ROOT)/constraints/,dmm_flow.sdc dmm_common.sdc dmm_func_ports.sdc)
 
-.PHONY: spares cts scan_order repair global_route detail_route eco finish gds views backend
+.PHONY: spares cts scan_order repair global_route detail_route eco eco_clean finish gds views backend
 
 backend: $(PNR)/final.gds $(VIEWS)/dmm_top.lef
 
@@ -50,9 +50,14 @@ eco: $(PNR)/11_eco.odb
 $(PNR)/11_eco.odb: $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/legalize.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/10_drt.odb
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
+# router violations that the ECO left, routed again in a session of their own
+eco_clean: $(PNR)/11_clean.odb
+$(PNR)/11_clean.odb: $(FLOW)/eco_clean.tcl $(BACKEND_TCL) $(PNR)/11_eco.odb
+	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
+
 # fill, the final database, its DEF and netlist
 finish: $(PNR)/final.odb
-$(PNR)/final.odb: $(FLOW)/finish.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/11_eco.odb
+$(PNR)/final.odb: $(FLOW)/finish.tcl $(BACKEND_TCL) $(BACKEND_SDC) $(PNR)/11_clean.odb
 	$(BACKEND_STAGE) $(BACKEND_OPENROAD) $<
 
 # GDS from the final DEF, and the picture of the routed layout
