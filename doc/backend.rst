@@ -34,6 +34,9 @@ that the next stage reads.
    * - eco
      - build/pnr/11_eco.odb
      - repair of what is left at extracted parasitics, routed again
+   * - eco_clean
+     - build/pnr/11_clean.odb
+     - router violations that the ECO left, routed again in a new session
    * - finish
      - build/pnr/final.odb
      - fill, final database, DEF and netlist
@@ -258,8 +261,16 @@ database in memory and a detailed route after it stopped on broken
 connections. On run 013's routed database the router stopped with DRT-1231 on
 an untouched scan-enable pin whether or not a patch was made
 (runs/015_eco_floors.rst), so a route that stops so is started again, up to
-three times, with the wires of every net on that pin's cell taken out first. Fillers go in after routing because they carry
-only the M1 rails.
+three times, with the wires of every net on that pin's cell taken out first.
+In release 1.2's base such a retry drew the whole design again (its track
+assignment covered every net), and it then stayed at 21 shorts round the
+seven buffers that split a 101-load net, beside a spare group, for the
+remaining 60 iterations. The eco_clean stage therefore starts a new session
+from the saved database whenever the ECO's router report lists violations. It
+moves the ECO's split buffers four sites apart, takes out the wires of every
+net in a violation and of every net on those buffers, and routes them again.
+On that database it drew 18 nets again and ended with no violation. Fillers
+go in after routing because they carry only the M1 rails.
 
 Views
 -----
