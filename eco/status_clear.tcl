@@ -148,6 +148,9 @@ set load_mux [source_of [pin_net $write_value2 D]]
 if {![string match AO21* [[[$load_mux getInst] getMaster] getName]]} { error "write_value[2] is not loaded through an AO21" }
 set data_take [pin_net [$load_mux getInst] A2]
 
+# The incremental global route follows every connection made from here on.
+global_route -start_incremental
+
 # wdata bit 3 reaches a spare buffer first, so that the port keeps a buffer of its own
 set wdata3_port [$block findBTerm {s_axi_wdata[3]}]
 set wdata3 [$wdata3_port getNet]
@@ -306,7 +309,6 @@ puts "eco: [llength $used] spares used, [dict size $touched] nets whose pins cha
 # Route the change: the wires of every net whose pins changed go, and the incremental global route
 # and the detailed router draw them again.
 proc reroute_touched {} {
-    global_route -start_incremental
     dict for {name net} $::round_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
