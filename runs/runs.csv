@@ -22,3 +22,5 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 017-trial-drivers-split,6e132e2,"sign-off electrical, slack, clocks, power (trial, six-thread route)",18.5,0,2.7,0,,9366,"second clock tree pass routed, 113 delay-cell drivers, ECO split of one 101-load net: own power 18.998 mW (-21.2%), 0 pins over the slew limit, port skew 15.7 ps, clock-pin slew 55.0 ps"
 018-clean-record,6e132e2,"whole sign-off, --record (fresh clone, empty build folder)",18.5,0,2.7,0,0,9366,"SIGNOFF OPEN: 28 pass, open only rebuilt (1.0 views); record wrote 21 figures; own power 18.998 mW (-21.2%), 1,255 clk buffers, 1,462 hold cells; views committed as b257f0f"
 019-release-1.1,b257f0f,"whole sign-off, --release (build folder of run 018)",18.5,0,2.7,0,0,9366,"SIGNOFF PASS with the release bars: 30 passed, nothing open or unrun; record 23 of 23; own checks 8 of 8; models within 2.7 ps"
+020-base-1.2,f4a142c,"whole sign-off of the base (trial, working build folder)",26.7,0,6.1,0,0,9451,"SIGNOFF PASS: 42 spare groups (756 cells, 94.3 um2) fixed before the tree; eco_clean stage routed the ECO stage's 21 leftover shorts; own power 18.867 mW, port skew 14.9 ps, 62,263 placed cells, 60.4%"
+021-eco-1.2,fd2fa3a,"whole sign-off of the metal-only ECO on run 020's base (trial)",26.7,0,6.5,0,0,9451,"30 passed, failed record (no dmm_eco row yet) and frozen (layers list inverted; rerun alone with V6-M9 held: PASS); 22 spares, 0 cells added, removed, moved or resized, 55 nets rerouted; scan_shift fails equal_lengths (3 spares in chain 7)"

@@ -8,15 +8,15 @@ synth = "build/eco/synth/1_2_yosys.v"
 odb = "build/eco/pnr/final.odb"
 gds = "build/eco/pnr/final.gds"
 
-# The base layers, ports, pins and outline are the base's. The change moves wires and vias alone:
-# spare pins are reached from M1, and the router may take a rerouted net up to the top signal
-# layer, M7. M8 and M9 carry only the power grid, which the change leaves alone. The used spare flops
-# join the clock nets of their registers (regs.write_value[2]'s leaf on axi_clk, and
-# regs.conservative_seen's leaf on clk), so the clock tree gains three sinks and is not kept.
+# The base layers, ports, pins and outline are the base's. The change moves wires and vias alone,
+# on M1 to M6 (spare pins are reached from M1, and one new net climbed to M6); M7 and above, with the
+# power grid on M8 and M9, are held as they were. The used spare flops join the clock nets of their
+# registers (regs.write_value[2]'s leaf on axi_clk, and regs.conservative_seen's leaf on clk), so
+# the clock tree gains three sinks and is not kept.
 [frozen]
 start = "build/pnr/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "STATUS bits 3:2 made write-one-to-clear from the base's spare cells, in metal alone"
 
 [[goal]]

@@ -113,39 +113,46 @@ the specified SRAM power, so they are estimates.
 
 ## Status
 
-Closed for release 1.1 (issue 12): the release itself (runs 018 and 019,
-SIGNOFF PASS with the release bars at b257f0f). The baseline split of
-1.0's power by role; the clock tree, hold and gating work; the macro's own
-power (-21.2%), the clock buffers on clk (-27.7%) and the hold cells (-61.9%)
-past their targets; setup and hold above the floors; the ECO's floors and its
-electrical repair; one definition of clock insertion with its model check;
-the clk to axi_clk skew bounds on 1.0's released layout; rows R11-1 to R11-5 in
-doc/design_review.rst. signoff/pending holds only the project's own rows for the open items below (port skew, integration notes, CI time); it was empty for the release run.
+Release 1.2 (spare cells in the base layers, and STATUS bits 3:2 made
+write-one-to-clear as a metal-only ECO on them) is open; nothing of it is
+released. Landed so far (runs/020_base_and_eco.rst, trial runs 020 and 021 in
+the working build folder at the flow of fd2fa3a):
 
-Open and known weaknesses:
+- The spare rule (doc/backend.rst, Spare cells) and flow/spares.tcl: 42
+  groups, 756 cells, 94.3 um2, fixed before the tree. The base's sign-off
+  (signoff/dmm.toml) ended SIGNOFF PASS: setup +26.7 ps at SS, hold +6.1 ps
+  at FF, the macro's own power 18.867 mW (0.7% under 1.1's 18.998), port skew
+  14.9 ps (under 1.0's 15.4), 62,263 placed cells, 60.4% routed. rtl/, tb/
+  and tests/cases/ are as at b257f0f.
+- The change: specification (Clearing the sticky bits) and interface rows,
+  the bench patch (written first, fails 3 of 12 runs on the frozen RTL) and
+  the RTL patch in eco/, eco/status_clear.tcl on the base's routed database
+  (22 spares, no cell added, removed, moved or resized, 55 nets rerouted) and
+  signoff/dmm_eco.toml. Its sign-off passed 30 checks, equivalence and gate
+  simulation against the patched RTL among them; frozen passed when run
+  again alone with the corrected held layers; record has no dmm_eco row yet.
+- Scan checks that leave out only unused spares, each failing on a clocked
+  spare; scripts/clock_arcs.py comparing the clock-tree arcs with sign-off's
+  arrival less the driver at SS, TT and FF (release 1.1: within 1.7 ps,
+  runs/019_release.rst); CI runs the ECO's bench and its placed-database
+  checks side by side.
 
-- Port skew is 15.7 ps, 0.3 ps over release 1.0's 15.4 ps that release 1.1
-  meant to keep (design review R11-2); within sign-off's 50 ps. No attempt
-  was made on it after the second clock tree pass took it down from 21.8 ps.
-- Hold at FF is +2.7 ps, just over the floor.
-- The integration notes' tables (insertion, clk to axi_clk skew bounds, scan
-  chains, power) still describe release 1.0's layout and say so; release
-  1.1's clock figures stand in the release notes. Not measured again.
-- The repair stage's own estimate of a delay cell's slew read up to 52 ps
-  under that of the same database read afresh, cause not found; the driver
-  check therefore runs at the start of global route.
-- The ECO's retry on DRT-1231 rips every net of the stopped pin's cell, the
-  scan enable among them; on 1.0's routed database the second attempt was
-  still routing with about 20,000 violations after an hour on three threads
-  and was stopped. Runs 016 to 018 did not meet DRT-1231.
-- For the design review's own ray from o_h = 1e6 the error term returns a
-  superset of the leaves of the same ray started at the shell (240 against
-  30), see doc/design_review.rst, DR-1. The test that catches mutant 104
-  depends on the eleven done-only rays leaving exactly eleven FIFO entries
-  (tb/README.rst).
-- CI (.ci/run from a fresh clone of f8f754f with an empty HOME) passed 10 of
-  10 steps in 23.8 minutes, over its 20-minute aim; placement takes 15.5 of
-  them.
+Open:
+
+- The release sequence of R11-4 for both configurations (clean --record run
+  in a fresh clone, views committed, --release run) has not been run. views/
+  and views/base/ hold run 020/021's trial views.
+- scan_shift fails equal_lengths on the ECO's netlist: all three used spares
+  went into chain 7 (1,369 flops against 1,366 and 1,367). The splice must
+  spread them over chains.
+- doc/integration.rst's tables still describe release 1.0's layout.
+- CI: under 20 minutes on the platform (1161 s), 22.6 minutes under load here.
+- The base's ECO stage still meets DRT-1231 and its retry redraws the whole
+  design; eco_clean then routes what is left. The ECO of 1.2 met no DRT-1231.
+- Known weaknesses of 1.1 still stand where not named above (see
+  doc/release_notes.rst).
+
+signoff/pending lists the open items with their figures.
 
 ## Hand-off views
 
