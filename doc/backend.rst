@@ -116,7 +116,16 @@ All spares are RVT, like most of the logic, for their leakage. The group is
 output is open. The flops are scan flops whose clock, D, SI and SE are tied,
 so they load no clock net and cost no tree buffer or clock power. A change
 that uses one joins its clock pin to its register's clock net, its SE to
-scan_en, and splices it into a chain on that clock.
+scan_en, and splices it into a chain on that clock, ahead of a flop on the
+same clock net whose scan input comes from another flop, so never at a
+chain's end. The stitch cuts one walk of the clk tree and then the axi_clk
+tree into eight chains, so only the last chain holds axi_clk flops (after its
+lockup latch) and an axi_clk spare can only go there; a clk spare goes into
+the shortest chain that has a hop on its clock net. The ECO then evens the
+lengths to one flop apart again by moving flops across the boundaries between
+neighbouring chains, whose end flops are neighbours of the walk: of the ways
+to give the remainder's extra flop to some chains, it takes the one that
+moves the fewest flops (eco/scan_splice.tcl).
 
 The groups stand on a grid of 25.92 by 21.6 um (480 sites by 80 rows) over
 the rows, at least 4 um clear of every SRAM and off the bank channels, so

@@ -256,35 +256,16 @@ clear_term $overflow_seen $clear_overflow overflow
 clear_term $conservative_seen $clear_conservative conservative
 
 # Scan: each used flop joins scan_en and goes into a chain on its own clock, between two flops of
-# that chain, never at its end.
-proc splice {flop} {
-    set clock [pin_net $flop CLK]
-    lassign [centre $flop] x y
-    set best NULL
-    set best_distance inf
-    foreach term [$clock getITerms] {
-        set next [$term getInst]
-        if {$next eq $flop || ![string match SDF* [[$next getMaster] getName]] || [[$term getMTerm] getName] ne "CLK"} continue
-        if {[string match spare_* [$next getName]]} continue
-        set previous [source_of [pin_net $next SI]]
-        if {$previous eq "NULL" || ![string match SDF* [[[$previous getInst] getMaster] getName]]} continue
-        if {[[$previous getInst] getName] in $::spliced} continue
-        lassign [centre $next] nx ny
-        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-        if {$distance < $best_distance} {
-            set best $next
-            set best_distance $distance
-        }
-    }
-    if {$best eq "NULL"} { error "no chain hop on the clock of [$flop getName]" }
-    join_pin $flop SE [pin_net $best SE]
-    join_pin $flop SI [pin_net $best SI]
-    join_pin $best SI [pin_net $flop QN]
-    lappend ::spliced [$best getName] [$flop getName]
-    puts [format "eco: [$flop getName] spliced ahead of [$best getName], %.1f um away" [expr {$best_distance / double($::dbu)}]]
-}
+# that chain, never at its end; then the chains are evened to lengths one flop apart at most
+# (eco/scan_splice.tcl).
+source [file join $root flow netlist.tcl]
+source [file join $root eco scan_splice.tcl]
 set spliced {}
+set splices {}
+scan_chains
+puts "eco: chain lengths [join [scan_lengths] { }] in the base"
 foreach flop [list $value3 $request $armed] { splice $flop }
+set chain_lengths [even_chains]
 
 # A base net that lost its last load (the inverter that fed conservative_seen's old feedback term)
 # goes, and its driver's output is left open: the router refuses a net with no load (DRT-0222).
@@ -442,6 +423,14 @@ dict for {name net} $touched {
     puts $record [expr {[string match eco_* $name] ? "new\t$name" : "base\t$name"}]
 }
 foreach name $emptied { puts $record "removed\t$name" }
+close $record
+set record [open $reports/eco_chains.txt w]
+puts $record "# scan chain lengths after the change, chain 0 first"
+puts $record [join $chain_lengths \t]
+puts $record "# spliced\tchain\tahead_of\tdistance_um"
+foreach entry $splices { puts $record "spliced\t[join $entry \t]" }
+puts $record "# moved\tfrom_chain\tto_chain"
+foreach entry $moves { puts $record "moved\t[join $entry \t]" }
 close $record
 puts "eco: [llength $used] spares used, [llength [lsearch -all -inline -not [dict keys $touched] eco_*]] base nets touched"
 short_endpoints routed [expr {$eco(hold_floor) + 1.0}]
