@@ -122,10 +122,14 @@ chain's end. The stitch cuts one walk of the clk tree and then the axi_clk
 tree into eight chains, so only the last chain holds axi_clk flops (after its
 lockup latch) and an axi_clk spare can only go there; a clk spare goes into
 the shortest chain that has a hop on its clock net. The ECO then evens the
-lengths to one flop apart again by moving flops across the boundaries between
-neighbouring chains, whose end flops are neighbours of the walk: of the ways
-to give the remainder's extra flop to some chains, it takes the one that
-moves the fewest flops (eco/scan_splice.tcl).
+lengths to one flop apart again: of the ways to give the remainder's extra
+flop to some chains, it takes one that moves the fewest flops, and moves each
+from a chain over its target to one under it, out of a hop between two scan
+flops and into a hop nearby, taking the pair with the shortest new hops (20 um
+added for a hop between two leaf clock nets). Only short scan nets near the
+flops change. Moving a chain's first or last flop instead would reroute a
+scan port's long net, which may lie on the layers that the ECO holds
+(eco/scan_splice.tcl).
 
 The groups stand on a grid of 25.92 by 21.6 um (480 sites by 80 rows) over
 the rows, at least 4 um clear of every SRAM and off the bank channels, so

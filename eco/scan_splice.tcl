@@ -6,11 +6,12 @@
 # through join_pin, so each net whose pins change is routed again and listed in the record.
 #
 # The stitch (flow/scan_order.tcl) walks the clk tree and then the axi_clk tree and cuts the walk
-# into eight chains of equal length, so the boundary between chain i and chain i + 1 joins two
-# neighbours of the walk, and only the last chain holds axi_clk flops, after its lockup latch. An
-# axi_clk spare can therefore only go into that chain; a clk spare goes into the shortest chain that
-# has a hop on its clock net. Moving the first flop of a chain to the end of the one before it (or
-# the reverse) then evens the lengths: a hop between neighbours of the walk, and no lockup latch.
+# into eight chains of equal length, so only the last chain holds axi_clk flops, after its lockup
+# latch. An axi_clk spare can therefore only go into that chain; a clk spare goes into the shortest
+# chain that has a hop on its clock net. Flops then move from the chains over their target length
+# into chains under it, each out of a hop and into one nearby, so that only short nets near the
+# flops change: a chain's first or last flop would take the scan port's long net with it, which may
+# lie on the held layers above M6.
 
 # A chain from its scan_out port back to its scan_in port, through buffers, delay cells and the
 # lockup latch. Returns a list of elements in shift order, each {inst reader}: reader is the input
@@ -107,94 +108,130 @@ proc splice {flop} {
     lappend ::splices [list [$flop getName] $best_chain [$best getName] [expr {[lindex $best_key 1] / double($::dbu)}]]
 }
 
-# Move the first flop of chain + 1 to the end of chain. Its old place takes the next flop's scan
-# input from the scan_in side; it takes its scan input from the old last flop and drives that
-# flop's reader towards scan_out.
-proc move_head_back {chain} {
-    set next [expr {$chain + 1}]
-    lassign [lindex $::chain_elements($chain) end] last last_reader
-    lassign [lindex $::chain_elements($next) 0] head head_reader
-    lassign [lindex $::chain_elements($next) 1] second
-    foreach inst [list $last $head $second] {
-        if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
-            error "boundary $chain/$next: [$inst getName] is not a base scan flop"
-        }
-    }
-    if {[samples_port $head]} { error "boundary $chain/$next: [$head getName] samples a port and cannot end a chain" }
-    set head_input [pin_net $head SI]
-    join_pin [$head_reader getInst] [[$head_reader getMTerm] getName] $head_input
-    join_pin [$last_reader getInst] [[$last_reader getMTerm] getName] [pin_net $head QN]
-    join_pin $head SI [pin_net $last QN]
-    lappend ::spliced [$head getName] [$second getName]
-    lappend ::moves [list [$head getName] $next $chain]
-    puts "eco: [$head getName] moved from the head of chain $next to the end of chain $chain"
+# Move one flop from chain $from into chain $to: a flop F of $from whose neighbours P and S in the
+# chain are scan flops leaves it (S takes its scan input from P's side), and goes in ahead of a flop
+# B of $to whose scan input comes from a scan flop A. Of all such pairs, the one with the shortest
+# new hops (A or the cells after it to F, F to B, P's side to S) is taken, with 20 um added for each
+# new hop between two leaf clock nets. Only nets near the flops change, never a scan port's net.
+proc scan_xy {inst} {
+    lassign [centre $inst] x y
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] [[$inst findITerm CLK] getNet]
 }
 
-# Move the last flop of chain to the head of chain + 1.
-proc move_tail_forward {chain} {
-    set next [expr {$chain + 1}]
-    lassign [lindex $::chain_elements($chain) end] last last_reader
-    lassign [lindex $::chain_elements($chain) end-1] before
-    lassign [lindex $::chain_elements($next) 0] head
-    foreach inst [list $before $last $head] {
-        if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
-            error "boundary $chain/$next: [$inst getName] is not a base scan flop"
+proc transfer {from to} {
+    set out {}
+    set elements $::chain_elements($from)
+    for {set k 1} {$k < [llength $elements] - 1} {incr k} {
+        lassign [lindex $elements [expr {$k - 1}]] p
+        lassign [lindex $elements $k] f reader
+        lassign [lindex $elements [expr {$k + 1}]] s
+        set ok 1
+        foreach inst [list $p $f $s] {
+            if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] ||
+                [$inst getName] in $::spliced} { set ok 0 }
+        }
+        if {!$ok} continue
+        lassign [scan_xy $p] px py pclock
+        lassign [scan_xy $f] fx fy fclock
+        lassign [scan_xy $s] sx sy sclock
+        set cost [expr {abs($px - $sx) + abs($py - $sy) + ($pclock eq $sclock ? 0 : 20)}]
+        lappend out [list $f $reader $s $fx $fy $fclock $cost]
+    }
+    set in {}
+    set elements $::chain_elements($to)
+    for {set k 1} {$k < [llength $elements]} {incr k} {
+        lassign [lindex $elements [expr {$k - 1}]] a
+        lassign [lindex $elements $k] b
+        set ok 1
+        foreach inst [list $a $b] {
+            if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] ||
+                [$inst getName] in $::spliced} { set ok 0 }
+        }
+        if {!$ok} continue
+        lassign [scan_xy $a] ax ay aclock
+        lassign [scan_xy $b] bx by bclock
+        lappend in [list $b $ax $ay $aclock $bx $by $bclock]
+    }
+    set best {}
+    set best_cost inf
+    foreach candidate $out {
+        lassign $candidate f reader s fx fy fclock cost
+        if {$cost >= $best_cost} continue
+        foreach hop $in {
+            lassign $hop b ax ay aclock bx by bclock
+            set total [expr {$cost + abs($fx - $ax) + abs($fy - $ay) + abs($fx - $bx) + abs($fy - $by) +
+                ($aclock eq $fclock ? 0 : 20) + ($bclock eq $fclock ? 0 : 20)}]
+            if {$total < $best_cost} {
+                set best_cost $total
+                set best [list $f $reader $s $b]
+            }
         }
     }
-    if {[samples_port $before]} { error "boundary $chain/$next: [$before getName] samples a port and cannot end a chain" }
-    set last_input [pin_net $last SI]
-    join_pin [$last_reader getInst] [[$last_reader getMTerm] getName] $last_input
-    join_pin $last SI [pin_net $head SI]
-    join_pin $head SI [pin_net $last QN]
-    lappend ::spliced [$last getName] [$head getName]
-    lappend ::moves [list [$last getName] $chain $next]
-    puts "eco: [$last getName] moved from the end of chain $chain to the head of chain $next"
+    if {![llength $best]} { error "no flop of chain $from can move to chain $to" }
+    return [list $best_cost {*}$best]
 }
 
-# Even the lengths: of the ways to give the remainder's extra flop to some chains, the one that
-# moves the fewest flops across boundaries. Boundary i moves (flops in chains 0..i) less (their
-# target) forward.
+proc apply_transfer {from to f reader s b cost} {
+    if {[clock_port [pin_net $f CLK]] ne [clock_port [pin_net $b CLK]]} {
+        error "[$f getName] and [$b getName] are on different clocks"
+    }
+    join_pin [$reader getInst] [[$reader getMTerm] getName] [pin_net $f SI]
+    join_pin $f SI [pin_net $b SI]
+    join_pin $b SI [pin_net $f QN]
+    lappend ::spliced [$f getName] [$b getName] [$s getName]
+    lappend ::moves [list [$f getName] $from $to [$b getName] [format %.1f $cost]]
+    puts [format "eco: [$f getName] moved from chain %d to chain %d ahead of [$b getName], new hops %.1f um" $from $to $cost]
+    scan_chains
+}
+
+# Even the lengths to one flop apart: of the ways to give the remainder's extra flop to some
+# chains, one that moves the fewest flops; each move then goes from a chain over its length to
+# the chain under its length with the shortest new hops.
 proc even_chains {} {
     set lengths [scan_lengths]
     set total [tcl::mathop::+ {*}$lengths]
     set chains $::scan(chains)
     set base [expr {$total / $chains}]
     set extra [expr {$total % $chains}]
-    set best {}
-    set best_cost inf
+    set best_target {}
+    set best_count inf
     for {set mask 0} {$mask < (1 << $chains)} {incr mask} {
         set ones 0
         for {set bit 0} {$bit < $chains} {incr bit} { incr ones [expr {($mask >> $bit) & 1}] }
         if {$ones != $extra} continue
-        set cost 0
-        set shifts {}
-        set have 0
-        set want 0
-        for {set chain 0} {$chain < $chains - 1} {incr chain} {
-            incr have [lindex $lengths $chain]
-            incr want [expr {$base + (($mask >> $chain) & 1)}]
-            lappend shifts [expr {$have - $want}]
-            incr cost [expr {abs($have - $want)}]
+        set target {}
+        set count 0
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            lappend target [expr {$base + (($mask >> $chain) & 1)}]
+            set over [expr {[lindex $lengths $chain] - [lindex $target end]}]
+            if {$over > 0} { incr count $over }
         }
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $shifts
+        if {$count < $best_count} {
+            set best_count $count
+            set best_target $target
         }
     }
-    puts "eco: chain lengths [join $lengths { }] before evening, $best_cost flops to move"
+    puts "eco: chain lengths [join $lengths { }] before evening, target [join $best_target { }], $best_count flops to move"
     set ::moves {}
-    for {set chain 0} {$chain < $chains - 1} {incr chain} {
-        set shift [lindex $best $chain]
-        while {$shift != 0} {
-            if {$shift > 0} {
-                move_tail_forward $chain
-                incr shift -1
-            } else {
-                move_head_back $chain
-                incr shift 1
-            }
-            scan_chains
+    while 1 {
+        set lengths [scan_lengths]
+        set over {}
+        set under {}
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set difference [expr {[lindex $lengths $chain] - [lindex $best_target $chain]}]
+            if {$difference > 0} { lappend over $chain }
+            if {$difference < 0} { lappend under $chain }
         }
+        if {![llength $over]} break
+        set choice {}
+        foreach from $over {
+            foreach to $under {
+                lassign [transfer $from $to] cost f reader s b
+                if {![llength $choice] || $cost < [lindex $choice 2]} { set choice [list $from $to $cost $f $reader $s $b] }
+            }
+        }
+        lassign $choice from to cost f reader s b
+        apply_transfer $from $to $f $reader $s $b $cost
     }
     set lengths [scan_lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]

@@ -429,7 +429,7 @@ puts $record "# scan chain lengths after the change, chain 0 first"
 puts $record [join $chain_lengths \t]
 puts $record "# spliced\tchain\tahead_of\tdistance_um"
 foreach entry $splices { puts $record "spliced\t[join $entry \t]" }
-puts $record "# moved\tfrom_chain\tto_chain"
+puts $record "# moved\tfrom_chain\tto_chain\tahead_of\tnew_hops_um"
 foreach entry $moves { puts $record "moved\t[join $entry \t]" }
 close $record
 puts "eco: [llength $used] spares used, [llength [lsearch -all -inline -not [dict keys $touched] eco_*]] base nets touched"
