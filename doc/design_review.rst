@@ -251,7 +251,9 @@ assertions in the RTL, and sign-off runs.
        floorplan check leave out only flops named by the spare rule whose
        clock is on a spare tie net. The ECO joins each used spare's SE to
        scan_en and splices it between two flops of a chain on its own
-       clock.
+       clock, then evens the chains to one flop apart by moving base flops
+       between nearby hops of two chains (eco/scan_splice.tcl; run 021's
+       splice had left chain 7 three flops longer).
      - scan_shift and check_floorplan on the base and the ECO, each failing
        on a bad input with a clocked, unchained spare (own_checks_bad,
        check_floorplan_bad)
