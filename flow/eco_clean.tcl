@@ -10,7 +10,14 @@ load_stage $::env(DMM_INPUT)
 set block [ord::get_db_block]
 set reports $pnr/reports
 
-set report [open $reports/11_eco.drc.rpt]
+# The ECO stage routes only when it changed the design, and the router writes this report. Without
+# it, the count stands in detailed routing's report, which the ECO stage read and found clean.
+set path $reports/11_eco.drc.rpt
+if {![file exists $path]} {
+    set path $reports/10_drt.drc.rpt
+    puts "eco clean: the ECO stage did not route, so detailed routing's report stands"
+}
+set report [open $path]
 set text [read $report]
 close $report
 set nets [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $text] { string map {\\ {}} $name }]]
