@@ -24,7 +24,7 @@ set nets [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $text]
 puts "eco clean: [regexp -all -line {^\s*violation type:} $text] violations on [llength $nets] nets"
 if {![llength $nets]} {
     file copy -force $::env(DMM_INPUT) $::env(DMM_OUTPUT)
-    return
+    exit
 }
 
 # the ECO's buffers apart, every other cell where it is
