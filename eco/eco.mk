@@ -33,8 +33,8 @@ $(ECO)/synth/1_2_yosys.v: $(ECO_SRC)/rtl/files.f
 
 # the change, routed on the base's final database
 eco_route: $(ECO_PNR)/12_status_clear.odb
-$(ECO_PNR)/12_status_clear.odb: $(ECO_ROOT)/eco/status_clear.tcl $(ECO_ROOT)/eco/scan_splice.tcl \
-        $(addprefix $(ECO_ROOT)/flow/,backend_setup.tcl setup.tcl settings.tcl netlist.tcl) \
+$(ECO_PNR)/12_status_clear.odb: $(ECO_ROOT)/eco/status_clear.tcl $(ECO_ROOT)/eco/scan_splice.tcl $(ECO_ROOT)/eco/route.tcl \
+        $(addprefix $(ECO_ROOT)/flow/,backend_setup.tcl setup.tcl settings.tcl netlist.tcl extract.tcl) \
         $(ECO_ROOT)/constraints/dmm_flow.sdc $(ECO_ROOT)/constraints/dmm_common.sdc $(ECO_ROOT)/constraints/dmm_func_ports.sdc $(ECO_BASE)
 	$(ECO_STAGE) env DMM_REPORTS=$(ECO_PNR)/reports $(ECO_OPENROAD) $<
 

@@ -370,16 +370,32 @@ for {set round 1} {$round <= 3} {incr round} {
     delay_endpoints $short
 }
 
-# Detailed route. The router can stop with DRT-1231 on a pin next to the change; only the change's
-# own nets and that cell's signal nets are drawn again, never a clock net or the scan enable, and
-# each net so ripped is listed.
+# Detailed route, in a session of its own on this session's database (eco/route.tcl). The router
+# can stop with DRT-1231 on a pin next to the change, and a router that stops has already dropped the
+# wires that it read, so a retry in the same session draws the whole design again (run 022). Here
+# the retry starts from this session's database, which still holds every wire, with only that
+# cell's signal nets drawn again (never a net named as a clock or the scan enable), and each net so
+# ripped is listed.
+set retried {}
 proc route_change {attempts} {
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter $::route(end_iteration) -output_drc $::reports/eco.drc.rpt -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} return
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} { error $message }
+        set unrouted $::reports/eco_unrouted.odb
+        write_db $unrouted
+        set log $::reports/eco_route_$attempt.log
+        set failed [catch {exec env DMM_INPUT=$unrouted DMM_OUTPUT=$::env(DMM_OUTPUT) DMM_DRC=$::reports/eco.drc.rpt \
+            DMM_THREADS=$::env(DMM_THREADS) FLOW_HOME=$::env(FLOW_HOME) \
+            openroad -no_init -exit -threads $::env(DMM_THREADS) [file join $::root eco route.tcl] >$log 2>@1} message]
+        set file [open $log]
+        set text [read $file]
+        close $file
+        puts $text
+        if {!$failed} {
+            if {![regexp {router violations (\d+)} $text -> violations] || $violations != 0} {
+                error "eco route: the router left violations, see $log"
+            }
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} { error "eco route: $message, see $log" }
         set inst [cell [string map {\\ {}} [regsub {/[^/]+$} $pin {}]]]
         global_route -start_incremental
         foreach term [$inst getITerms] {
@@ -387,6 +403,7 @@ proc route_change {attempts} {
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
             if {[string match *clk* [$net getName]] || [string match *scan_en* [$net getName]]} continue
             puts "eco: attempt $attempt stopped on $pin, net [$net getName] drawn again"
+            lappend ::retried [$net getName]
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
@@ -396,9 +413,6 @@ proc route_change {attempts} {
 }
 proc route_and_extract {} {
     route_change 3
-    puts "router violations [detailed_route_num_drvs]"
-    if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
-    write_db $::env(DMM_OUTPUT)
     exec env DMM_INPUT=$::env(DMM_OUTPUT) DMM_SPEF=$::reports/eco.spef DMM_THREADS=$::env(DMM_THREADS) FLOW_HOME=$::env(FLOW_HOME) \
         openroad -no_init -exit -threads $::env(DMM_THREADS) [file join $::root flow extract.tcl] >@ stdout 2>@ stderr
     foreach corner [dict keys $::corners] { read_spef -corner $corner $::reports/eco.spef }
@@ -423,6 +437,7 @@ dict for {name net} $touched {
     puts $record [expr {[string match eco_* $name] ? "new\t$name" : "base\t$name"}]
 }
 foreach name $emptied { puts $record "removed\t$name" }
+foreach name [lsort -unique $retried] { puts $record "retry\t$name" }
 close $record
 set record [open $reports/eco_chains.txt w]
 puts $record "# scan chain lengths after the change, chain 0 first"
