@@ -42,12 +42,13 @@ coverage:
 # ECO on the base's routed database and its sign-off, then our own scripts on the ECO's layout (the
 # hand-off) and the scan and floorplan checks on the base as well. SIGNOFF_ARGS=--record writes
 # runs/signoff.csv from new layouts.
+# The own checks share build/own, so they run one at a time even under make -j.
 SIGNOFF_ARGS ?=
 ECO_OWN = OWN_DATABASE=$(ECO_PNR)/final.odb OWN_SPEF=$(ECO_VIEWS)/dmm_top.spef OWN_VIEWS=$(ECO_VIEWS)
 .PHONY: signoff_base signoff_eco
 signoff: signoff_base signoff_eco
-	$(MAKE) own_checks own_checks_bad $(ECO_OWN)
-	$(MAKE) own_scan_shift check_floorplan check_floorplan_bad CHECKED=$(PNR)/final.odb
+	$(MAKE) -j1 own_checks own_checks_bad $(ECO_OWN)
+	$(MAKE) -j1 own_scan_shift check_floorplan check_floorplan_bad CHECKED=$(PNR)/final.odb
 
 # The ECO starts from the base's routed database, so with make -j2 its build runs beside the base's
 # sign-off run.
