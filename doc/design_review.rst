@@ -207,7 +207,8 @@ assertions in the RTL, and sign-off runs.
        tb/ stays as locked and runs on the base.
      - the patched bench fails on the frozen RTL (3 of 12 runs) and passes
        on the patched RTL (signoff/dmm_eco.toml, bench, gate simulation,
-       coverage, mutants); runs/020_base_and_eco.rst
+       coverage, mutants); runs/020_base_and_eco.rst, and the release run
+       023 (dmm_eco SIGNOFF PASS)
    * - R12-2
      - A write to 0x04 done at axi_clk edge A leaves a clear formed on axi_clk
        high at the clk edges A + 1 ns and A + 2 ns. An event in the cycle
@@ -232,7 +233,7 @@ assertions in the RTL, and sign-off runs.
        regs.write_value[2], clear_armed that of regs.conservative_seen
        (eco/status_clear.tcl).
      - equivalence and gate simulation of the ECO's netlist against the
-       patched RTL (signoff/dmm_eco.toml); runs/020_base_and_eco.rst
+       patched RTL (signoff/dmm_eco.toml); runs 020, 022 and 023
    * - R12-4
      - The 1.2 views are the ECO's (s_axi_wdata[3] gains a load and arcs), so
        one views folder fails the base's rebuilt check, and one build folder
@@ -241,7 +242,8 @@ assertions in the RTL, and sign-off runs.
      - The base keeps its views in views/base/, built into build/handoff;
        the ECO's go to views/ from build/eco/handoff, each with its own
        [[rebuilt]] entries.
-     - rebuilt in the base's and the ECO's sign-off runs
+     - rebuilt in the base's and the ECO's sign-off runs, 9 of 9 items
+       each in the release run 023
    * - R12-5
      - The scan checks count every scan flop against the chained ones, so
        unchained SDFH spares fail them; plain flops as spares would pass the
@@ -256,7 +258,8 @@ assertions in the RTL, and sign-off runs.
        splice had left chain 7 three flops longer).
      - scan_shift and check_floorplan on the base and the ECO, each failing
        on a bad input with a clocked, unchained spare (own_checks_bad,
-       check_floorplan_bad)
+       check_floorplan_bad); on the released layout scan_shift passes with
+       10,935 of 10,935 flops in chains of 1,366 to 1,367 (run 023)
    * - R12-6
      - s_axi_wdata[3] must reach a spare buffer first, or the electrical
        check's port-buffer item fails, and dmm_eco.toml must not list it as

@@ -7,19 +7,20 @@ intersection unit takes the response port on the east edge. Both buses sit in
 the same height band, so a copy mirrored about its vertical axis (MY) on an odd
 SM still meets both neighbours with straight wires.
 
-Figures come from run 013, the release 1.0 build (make signoff from a fresh
-clone), or from its final database, as each section says. They have not yet
-been measured again on release 1.1's layout (run 018): its clock insertion,
-skew and power stand in the release notes (Killarney-DMM release notes,
-Release 1.1), and the tables below (insertion, clk to axi_clk skew bounds,
-scan chains, power) still describe release 1.0.
+Release 1.2 is a metal-only ECO on the routed database of its base, so the
+released layout is the ECO's. Figures come from run 022, the release 1.2 clean
+build (make signoff from a fresh clone with an empty build folder), and from
+the ECO's final database of that run (build/eco/pnr/final.odb) with its
+extracted parasitics, as each section says. A figure of an earlier release is
+named as such.
 
 Views
 -----
 
-make handoff collects the views of the final database in build/handoff. The
-abstract, the Liberty models and the pin list are also kept in views/, so that
-a change to them shows up in review.
+make eco_handoff collects the views of the ECO's final database, which are
+release 1.2's, in build/eco/handoff. make handoff does the same for the base in
+build/handoff. The abstract, the Liberty models and the pin list are also kept
+in views/, so that a change to them shows up in review.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,9 @@ the two buses swap edges and keep their heights. The clocks, resets, scan and
 AXI4-Lite pins are on M5 along the south edge, from 93.7 to 116.4 um, centred
 on the macro. The north edge has no pins. The interface document gives every
 bus (Killarney-DMM interface, Pins). The abstract puts obstructions on M1 to M9
-over the macro, so the SM routes nothing across it.
+over the macro, so the SM routes nothing across it. The ECO changed no pin, and
+run 022's abstract of the ECO has the same outline, pins and obstructions as
+the base's.
 
 Clocks
 ------
@@ -80,7 +83,7 @@ midpoint of its early and late arrival, as sign-off measures insertion, which
 is the delay without the 5% derate. The late figures keep the 5% late derate
 (late arrival less the driver's late delay).
 
-.. list-table:: Insertion delay of the release 1.0 layout, rising edge, routed parasitics (ps)
+.. list-table:: Insertion delay of the release 1.2 layout, rising edge, routed parasitics (ps)
    :header-rows: 1
 
    * - Clock
@@ -91,80 +94,83 @@ is the delay without the 5% derate. The late figures keep the 5% late derate
      - Max
      - Mean, 5% late
      - Max, 5% late
-   * - clk (10,878 registers)
+   * - clk (10,880 registers)
      - SS
-     - 24.3
-     - 230.1
-     - 248.2
-     - 265.9
-     - 268.1
-     - 287.3
+     - 23.6
+     - 240.3
+     - 260.5
+     - 278.2
+     - 281.3
+     - 300.4
    * -
      - TT
-     - 15.7
-     - 176.1
-     - 190.6
-     - 207.9
-     - 205.3
-     - 222.3
+     - 15.3
+     - 181.5
+     - 196.7
+     - 210.9
+     - 211.9
+     - 227.1
    * -
      - FF
-     - 11.6
-     - 146.9
-     - 160.4
-     - 178.7
-     - 172.4
-     - 190.9
-   * - axi_clk (54 registers)
+     - 11.4
+     - 145.9
+     - 162.3
+     - 177.8
+     - 174.4
+     - 191.1
+   * - axi_clk (56 registers)
      - SS
      - 2.2
-     - 264.4
-     - 268.0
-     - 270.5
-     - 288.5
-     - 292.2
+     - 279.7
+     - 282.4
+     - 290.7
+     - 303.7
+     - 311.7
    * -
      - TT
      - 1.4
-     - 194.4
-     - 195.1
-     - 195.8
-     - 209.3
-     - 210.3
+     - 202.6
+     - 205.6
+     - 213.7
+     - 220.5
+     - 228.6
    * -
      - FF
      - 1.1
-     - 152.4
-     - 154.4
-     - 156.8
-     - 165.3
-     - 167.2
+     - 158.8
+     - 161.9
+     - 169.6
+     - 173.0
+     - 180.9
 
 The figures come from scripts/check_models.tcl (make own_check_models) on
-release 1.0's final database (run 013's layout, released by run 014 at
-f5c7372), with its extracted parasitics. The same driver takes 24.3 ps on clk
-and 2.2 ps on axi_clk at SS, because the clk pin carries 13.2 fF (the wire to
-its root buffer and a delay buffer) and axi_clk 1.1 fF. Sign-off's means keep
-the driver in (272.6 ps for clk and 270.2 ps for axi_clk, run 013), so they put
-the two trees 2.4 ps apart. From the pins, the clk registers come 19.8 ps ahead of the
-axi_clk registers at SS, 4.5 ps ahead at TT and 6.0 ps behind at FF. The SM
+release 1.2's final database (run 022's ECO layout), with its extracted
+parasitics and its Liberty models. The axi_clk count includes the two spare
+flops that the ECO put on that clock. The same driver takes 23.6 ps on clk and
+2.2 ps on axi_clk at SS, because the clk pin carries 12.1 fF (the wire to its
+root buffer and a delay buffer) and axi_clk 1.1 fF. Sign-off's means keep the
+driver in (284.0 ps for clk and 284.5 ps for axi_clk, run 022), so they put the
+two trees 0.5 ps apart. From the pins, the clk registers come 21.9 ps ahead of
+the axi_clk registers at SS, 8.9 ps ahead at TT and 0.4 ps behind at FF. The SM
 should balance the pins against the table, not against sign-off's means.
 
 The specification's 350 ps limit is checked by scripts/check_clocks.tcl on the
-late arrival with the driver in, which is the harder reading: at most 313.8 ps
-on clk and 294.7 ps on axi_clk at SS (run 013). The ten SRAM clock pins hang
+late arrival with the driver in, which is the harder reading: at most 325.7 ps
+on clk and 314.1 ps on axi_clk at SS (run 022). The ten SRAM clock pins hang
 on the clk tree ahead of the registers and are no sinks of the figures above
-(261.1 to 285.4 ps in the same reading, run 013).
+(271.7 to 312.1 ps in the same reading, run 022).
 
 The Liberty models carry each tree as min_clock_tree_path and
 max_clock_tree_path arcs on clk and axi_clk, for both edges: the earliest and
 the latest register of the table. A falling edge comes later through the
-buffers, so at SS the clk arcs read 230.1 to 265.9 ps rising and 243.3 to
-290.4 ps falling. The model check compares every arc with the flat timing of
-the routed database on the same definition at SS, TT and FF, within 10 ps.
-Note that OpenROAD's tree builder, with its insertion-delay option, balances a
-macro pin on the mean of the rising and falling max arcs, 278.1 ps for clk at
-SS, which lies 29.9 ps above the registers' mean rising-edge insertion.
+buffers, so at SS the clk arcs read 240.3 to 278.2 ps rising and 250.9 to
+292.7 ps falling. The model check compares every arc with the flat timing of
+the routed database on the same definition at SS, TT and FF, within 10 ps. On
+run 022's models every clock-tree arc matches to the 0.1 ps that the check
+prints, and the port arcs lie within 1.4 ps. Note that OpenROAD's tree
+builder, with its insertion-delay option, balances a macro pin on the mean of
+the rising and falling max arcs, 285.5 ps for clk at SS, which lies 25.0 ps
+above the registers' mean rising-edge insertion.
 
 The models of release 1.0 (views/ at f5c7372) carry the model writer's own
 arcs instead. They have no derate and no driver, but an ideal edge at the pin
@@ -181,8 +187,8 @@ the same amount. scripts/domain_skew.tcl times those paths on the final
 database in both modes at SS, TT and FF, once as sign-off does and once with
 each pin's driver delay taken out by a negative source latency, so that both
 pins see the clock edge at the same time, as in the table above. On release
-1.0's final database, with its extracted parasitics, the worst slacks are
-(ps):
+1.2's final database (run 022's ECO layout), with its extracted parasitics, the
+worst slacks are (ps):
 
 .. list-table:: Register paths between the domains, both pins on the edge, 5% OCV
    :header-rows: 1
@@ -195,42 +201,54 @@ pins see the clock edge at the same time, as in the table above. On release
      - clk to axi_clk, hold
    * - func
      - SS
-     - 678.4
-     - 128.3
-     - 253.3
-     - 46.6
+     - 492.1
+     - 144.5
+     - 269.3
+     - 52.0
    * - func
      - TT
-     - 783.0
-     - 73.3
-     - 310.2
-     - 38.6
+     - 663.1
+     - 84.0
+     - 329.3
+     - 38.3
    * - func
      - FF
-     - 843.2
-     - 36.9
-     - 335.8
-     - 31.3
+     - 755.2
+     - 46.0
+     - 355.6
+     - 33.7
    * - shift
      - SS, TT, FF
-     - no path
-     - no path
-     - 4,731 or more
-     - 5,050 or more
+     - 9,492 or more
+     - 50.6 or more
+     - 4,769 or more
+     - 5,030 or more
 
 A clock pin that arrives late by some amount takes that much hold from the
 paths into its domain and setup from the paths out of it. So clk may reach its
-pin at most 36.9 ps after axi_clk (hold at FF from regs.level_limit[0] to
-ingest.raw_level[0]), and axi_clk at most 31.3 ps after clk (hold at FF from
-regs.counter[1].count[6] to regs.s_axi_rdata[6]). In shift mode no path runs
-from axi_clk to clk, and the worst one from clk to axi_clk is the lockup
-latch's hop in chain 7, with about 5 ns to spare. As sign-off times them, with
-the BUFx4 on each pin, the two hold slacks at FF are 25.3 and 40.6 ps, because
-that driver holds clk back by 9.4 to 11.6 ps against axi_clk at FF. These
-bounds replace those of the run 009 layout (21 and 29 ps). The script runs
-again on a new layout with::
+pin at most 46.0 ps after axi_clk (hold at FF from regs.level_limit[0] to
+ingest.raw_level[0]), and axi_clk at most 33.7 ps after clk (hold at FF from
+regs.conservative_rays[31] to regs.s_axi_rdata[31]). As sign-off times them,
+with the BUFx4 on each pin, the two hold slacks at FF are 34.8 and 43.1 ps,
+because that driver takes 10.1 to 12.2 ps on clk and 1.0 to 1.2 ps on axi_clk
+at FF. These bounds replace those of release 1.0's layout (36.9 and 31.3 ps,
+run 013).
 
-    DMM_DATABASE=build/pnr/final.odb DMM_SPEF=build/views/dmm_top.spef \
+The STATUS clear of release 1.2 added register paths from axi_clk to clk, from
+its request flop (spare_03_flop_0) into spare_03_flop_1 and
+regs.conservative_seen, and from regs.write_value[2] through the clear terms
+into regs.overflow_seen. They set the worst setup from axi_clk to clk in
+functional mode, and they are the only paths from axi_clk to clk that the shift
+reading finds, with at least 50.6 ps of hold. In shift mode the worst path from
+clk to axi_clk is the lockup latch's hop in chain 7, with about 5 ns to spare.
+Note that the shift row covers the registers on ungated branches only. With the
+shift constraints, which hold the SE pin of every clock gate at 1, the script's
+timer finds no clock arrival behind a clock gate (10,361 of the 10,946 register
+clock pins that functional mode clocks on run 022's database), while sign-off's
+own shift timing reaches every register. The script runs again on a new layout
+with::
+
+    DMM_DATABASE=build/eco/pnr/final.odb DMM_SPEF=build/eco/views/dmm_top.spef \
     DMM_WORK=build/own/domain_skew DMM_THREADS=1 \
     openroad -no_init -exit -threads 1 scripts/domain_skew.tcl
 
@@ -291,8 +309,10 @@ Power
 -----
 
 Signals use M1 to M7. M8 and M9 carry the supply only, and the macro's supply
-pins are its vertical M9 straps, 1.6 um wide, one every 6.25 um from 2.16 to
-149.04 um in y. The SM feeds them from bumps that lie directly on them.
+pins are its 33 vertical M9 straps (17 VDD, 16 VSS), 1.6 um wide, one every
+6.25 um from x = 4.976 to 204.976 um, each running from 2.151 to 149.049 um in
+y (run 022's abstract, the same as the base's). The SM feeds them from bumps
+that lie directly on them.
 
 Bump map
 ~~~~~~~~
@@ -322,51 +342,80 @@ line. In the macro's own frame (origin at the lower-left corner of the 209.952 x
 The map is the same in R0 and in MY. Mirroring takes x to 209.952 - x, which
 maps each column list onto itself, and y does not change. Each bump lands on an
 M9 strap and an M8 strap of its own net in both placements, which
-scripts/check_bumps.tcl confirms on the final database (make own_check_bumps).
+scripts/check_bumps.tcl confirms on the final database (make own_check_bumps,
+54 bump and layer pairs in each placement on run 022's ECO layout).
 Sign-off's IR drop run feeds each supply at these points alone.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the bench workload at TT the macro takes 69.6 mW, and 45.5 mW of that is
-the ten SRAMs (run 013). The SRAM part is an estimate, because the SRAM models
-are typical-only, and sign-off adds the specified 1.5 mW for each queue bank
-and 2.5 mW for each ray table (17 mW in all) to what their Liberty models give.
-At that power the static drop inside the macro, fed at its bumps alone, is
-1.77% (12.4 mV) on VDD and 1.65% on VSS. The drops of the SM grid and the macro
-add, and the 3% limit holds for their sum, so the SM's supply may drop at most
-1.23% on VDD and 1.35% on VSS at the bumps.
+The figures come from sign-off's report of the ECO in run 022
+(build/signoff/dmm_eco/report.json), on the bench workload at TT. The SRAM
+part is an estimate, because the SRAM models are typical-only, and sign-off
+adds the specified 1.5 mW for each queue bank and 2.5 mW for each ray table
+(17 mW in all) to what their Liberty models give. The static drop is that
+inside the macro, fed at its bumps alone.
+
+.. list-table:: Power and static IR drop of the release 1.2 layout, run 022
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power, total
+     - 64.38 mW
+   * - power, ten SRAMs (estimate)
+     - 45.50 mW
+   * - power, the macro's own cells
+     - 18.88 mW
+   * - static drop, VDD
+     - 1.74% (12.2 mV), worst at bank[2].queue_a.ram
+   * - static drop, VSS
+     - 1.63% (11.4 mV), worst at bank[3].queue_b.ram
+
+The drops of the SM grid and the macro add, and the 3% limit holds for their
+sum, so the SM's supply may drop at most 1.26% on VDD and 1.37% on VSS at the
+bumps.
 
 Test
 ----
 
 Scan is full, in eight chains of equal length. scan_in[i] drives the first flop
 of chain i and the last flop drives scan_out[i]. The flow orders the chains
-along the built clock trees (run 013: 90.5% of hops between flops on one leaf
-buffer), with equal lengths and a single lockup latch. While
-shifting, scan_en is 1 and both clocks run at 10 ns from the tester, in phase.
-scan_en = 1 also holds the test enable of every clock gate high, so every flop
-is clocked. In functional mode scan_en must be 0.
+along the built clock trees, with equal lengths and a single lockup latch. On
+run 022's final database 93.4% of the hops join two flops on one leaf net
+(10,209 of 10,927). While shifting, scan_en is 1 and both clocks run at 10 ns
+from the tester, in phase. scan_en = 1 also holds the test enable of every
+clock gate high, so every flop is clocked. In functional mode scan_en must be
+0.
 
-.. list-table:: Scan chains, run 013
+.. list-table:: Scan chains of the release 1.2 layout, run 022
    :header-rows: 1
 
    * - Chains
      - Flops
      - Clocks
      - scan_out after the chain's length in shifts
-   * - 0, 1, 2
+   * - 0, 1, 2, 3, 4, 5
      - 1,367
      - clk
      - scan_in inverted
-   * - 3, 4, 5, 6
+   * - 6
      - 1,366
      - clk
      - scan_in as shifted in
    * - 7
-     - 1,366
-     - 1,312 on clk, lockup latch, 54 on axi_clk
-     - scan_in as shifted in
+     - 1,367
+     - 1,311 on clk, lockup latch, 56 on axi_clk
+     - scan_in inverted
+
+The lengths and polarities come from the shift simulation
+(scripts/scan_shift.sh) of the final netlist, which passes every chain with
+10,935 scan flops chained and the 81 unused spare flops left out. The split of
+chain 7 comes from a walk of each chain from its scan_out port back through its
+buffers and the lockup latch on the same database. Release 1.2's ECO spliced
+its three spare flops into chain 7, two on axi_clk after the lockup latch and
+one on clk, and then moved two clk flops from chain 7 into chains 4 and 5, so
+that the lengths stay one flop apart (build/eco/pnr/reports/eco_chains.txt).
 
 The scan flop (SDFH) has only an inverted output, so the data inverts at every
 flop, and the pattern generator must take the inversion from the netlist.
@@ -395,13 +444,15 @@ Known weaknesses
 ----------------
 
 The trees were balanced with the BUFx4 on each pin, as sign-off times them.
-From the pins, the clk registers come 19.8 ps ahead of the axi_clk registers at
-SS, close to the macro's own 20 ps limit for the two roots, because the clk pin
-carries 13.2 fF and axi_clk 1.1 fF.
+From the pins, the clk registers come 21.9 ps ahead of the axi_clk registers at
+SS (run 022), past the macro's own 20 ps limit for the two roots, because the
+clk pin carries 12.1 fF and axi_clk 1.1 fF. That limit is checked with the
+driver in, where the two means lie 0.5 ps apart.
 
-Two margins are thin. Hold at FF is +1.9 ps and setup at SS +11.7 ps
-(run 013). The worst hold endpoints include an SRAM data input
-(second_lane.table1.ram, +3.6 ps), which rests on the derated typical model.
+Hold at FF is the thin margin, +5.8 ps from project.row_fields[163] to
+ray_stage.slot[3].stored[163], and setup at SS is +24.9 ps (run 022). The
+worst hold on an SRAM input is +12.1 ps (bank[2].queue_a.ram, write data),
+which rests on the derated typical model.
 
 For the design review's own far ray, which starts from o_h = 1e6 and 20,000
 units away in (u, v), the error term widens the footprint so that 240 leaves

@@ -1,6 +1,154 @@
 Killarney-DMM release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit db88667. It puts spare cells into the base layers and
+then makes STATUS bits 2 and 3 write-one-to-clear as a metal-only ECO on
+them, so that the driver can clear the sticky bits without a core reset. The
+base keeps release 1.1's RTL, function, outline and locked testbench, and the
+hand-off views are the ECO's. The repository holds no tag, so the commit
+names the release. Its layouts come from the release sequence of design
+review R11-4 with both configurations: a fresh clone beside the locked copy,
+an empty build folder and pinned thread counts built the base and the ECO and
+ran ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` (run 022, which had to
+be restarted three times in the same folder, see its record), the views and
+runs/signoff.csv were committed with no flow input changed (the one other
+change is the own checks' order in the Makefile), and ``make -j2 signoff
+NUM_CORES=4 SIGNOFF_ARGS=--release`` ran on that commit in the same build folder
+(run 023). The records are runs/022_clean_record.rst and
+runs/023_release.rst.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells. A rule in the back-end document (Killarney-DMM back end, Spare
+  cells) sets the mix from what a late change in this block would need: NAND,
+  NOR, inverters, AOI and OAI, XOR, AO22 as the mux, buffers, a delay cell,
+  two scan flops and a tie cell in each group of 18 cells. flow/spares.tcl
+  places 42 groups (756 cells, 94.3 um2, 1.28% of the cells at placement) on
+  a grid outside the SRAM halos, twice as dense over the register, sequencer
+  and response logic, and fixes them before the clock tree. The spare flops
+  have their clocks tied and cost no tree buffer.
+- Scan checks. scripts/scan_shift.sh and the chain count of
+  scripts/check_floorplan.tcl leave out only the rule's unused spares, and
+  each fails on a copy with a clocked, unchained spare (R12-5).
+- The change. STATUS (0x04) bits 3:2 are write-one-to-clear
+  (Killarney-DMM specification, Clearing the sticky bits). The RTL and bench
+  changes are patches in eco/ that make applies to a copy of the frozen
+  design. The bench patch was written first and fails on the frozen RTL
+  (R12-1). A clk register makes the clear act at one clk edge per write, so
+  no event is lost (R12-2).
+- The ECO. eco/status_clear.tcl takes spares by query on the base's routed
+  database, joins each spare flop to its register's clock net in the patched
+  synthesis (R12-3), splices the flops into scan chains and evens the chain
+  lengths again (eco/scan_splice.tcl), mends hold with spare delay cells and
+  routes in metal alone. signoff/dmm_eco.toml signs it off with a [frozen]
+  table that holds the base layers, ports, pins, pin order, outline and the
+  layers V6 to M9.
+- Views. The base's views are kept in views/base/ and the ECO's in views/,
+  each with its own rebuilt check (R12-4).
+- Flow. eco_clean now handles a base whose ECO stage has nothing to route,
+  and the ECO's detailed route runs in a session of its own, so that a retry
+  after DRT-1231 keeps the base's wires (runs/022_clean_record.rst).
+
+Figures
+~~~~~~~
+
+Sign-off's figures of run 022 (the release run 023 judged the same layouts),
+workload at TT for power, against release 1.1's runs 018 and 019:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - Release 1.1
+     - 1.2 base
+     - 1.2 ECO (released)
+   * - macro's own power (power_mw less the ten SRAMs)
+     - 1.2: at most 2% over 1.1
+     - 18.998 mW
+     - 18.869 mW (-0.7%)
+     - 18.876 mW (-0.6%)
+   * - clock / sequential / combinational power
+     -
+     - 3.740 / 7.119 / 8.139 mW
+     - 3.618 / 7.109 / 8.142 mW
+     - 3.621 / 7.112 / 8.143 mW
+   * - setup slack, func, SS; hold slack, FF
+     - at least +10 ps and +2 ps
+     - +18.5 ps; +2.7 ps
+     - +24.9 ps; +5.8 ps
+     - +24.9 ps; +5.8 ps
+   * - clock insertion (mean, SS), skew, port skew
+     - at most 350 ps and 80 ps; port skew kept at 1.0's 15.4 ps
+     - 284.7, 44.3, 15.7 ps
+     - 284.0, 37.9, 14.3 ps
+     - 284.0, 37.9, 14.3 ps
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - 55.0 ps
+     - 54.5 ps
+     - 54.5 ps
+   * - static IR drop, fed at the bumps
+     - 3% per rail
+     - 1.74%
+     - 1.74%
+     - 1.74%
+   * - sustained expansion rate
+     - at least 1.8 parents per cycle
+     - 1.952
+     - 1.952
+     - 1.952
+   * - die; cells placed; routed utilization
+     - 209.95 x 151.20 um
+     - same; 61,569; 60.2%
+     - same; 62,256; 60.4%
+     - same; 62,256; 60.4%
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0 each; recorded
+     -
+     -
+     - 0, 0, 0, 0; 71
+   * - scan
+     - eight chains of equal length
+     - 1,366 to 1,367 flops
+     - 1,366 to 1,367 flops
+     - 1,366 to 1,367 flops, 10,935 in all
+   * - mutants, coverage
+     - 26 of 30 and 14 of 20; 90%
+     - 100%, 100%; 100%
+     - 100%, 100%; 100%
+     - 100%, 100%; 100% (patched bench)
+
+The ECO took 27 spares of 756, each within 34 um of the logic that it joins,
+and touched 39 base nets, four more in the retry after DRT-1231
+(runs/022_clean_record.rst). The figures that touch the SRAMs rest on their
+typical-only views and on the specified SRAM power, so they are estimates.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The clean build needed three restarts in one build folder (eco_clean on
+  a base whose ECO stage had nothing to route, the ECO's retry after
+  DRT-1231, and the own checks colliding under make -j2). Each was fixed in
+  the flow before the release run, which ran whole.
+- The ECO's router still stops on DRT-1231 at resp.resp_data[253]/SE, an
+  untouched pin, and its retry draws that cell's four nets again, the
+  scan-enable branch net5225 (51 loads) among them. The retry keeps every
+  other wire, and those nets lie on M1 to M4.
+- From the pins, the clk registers come 21.9 ps ahead of the axi_clk
+  registers at SS (Killarney-DMM integration notes, Known weaknesses). The
+  macro's own 20 ps limit on the roots is met with the drivers in (0.5 ps).
+- scripts/domain_skew.tcl finds no clock arrival behind a clock gate in shift
+  mode, so its shift rows cover the ungated registers only.
+- Hold at FF is +5.8 ps, and the 1.1 weaknesses on the repair stage's slew
+  estimate, the far ray of DR-1 and the withheld-credit test still stand.
+- CI: CI passed on the platform in 1409 s at the last landing, over the 20-minute aim. Its critical path is the flow group: synthesis, then floorplan to detailed placement of the frozen base, then the early sign-off run (101 s). The test group alone took 357 s here. A CI run from a fresh clone of db88667 with an empty HOME was started beside run 023's own checks; its time is in runs/023_release.rst once it ends.
+
+
 Release 1.1
 -----------
 

@@ -24,3 +24,5 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 019-release-1.1,b257f0f,"whole sign-off, --release (build folder of run 018)",18.5,0,2.7,0,0,9366,"SIGNOFF PASS with the release bars: 30 passed, nothing open or unrun; record 23 of 23; own checks 8 of 8; models within 2.7 ps"
 020-base-1.2,f4a142c,"whole sign-off of the base (trial, working build folder)",26.7,0,6.1,0,0,9451,"SIGNOFF PASS: 42 spare groups (756 cells, 94.3 um2) fixed before the tree; eco_clean stage routed the ECO stage's 21 leftover shorts; own power 18.867 mW, port skew 14.9 ps, 62,263 placed cells, 60.4%"
 021-eco-1.2,fd2fa3a,"whole sign-off of the metal-only ECO on run 020's base (trial)",26.7,0,6.5,0,0,9451,"30 passed, failed record (no dmm_eco row yet) and frozen (layers list inverted; rerun alone with V6-M9 held: PASS); 22 spares, 0 cells added, removed, moved or resized, 55 nets rerouted; scan_shift fails equal_lengths (3 spares in chain 7)"
+022-clean-record-1.2,5edab78,"make signoff --record in a fresh clone with an empty build folder (base and ECO, restarted three times in one folder)",24.9,0,5.8,0,0,9450,"base SIGNOFF OPEN (28 passed, open only rebuilt); ECO 30 passed, open only rebuilt, frozen 11 of 11; 27 spares, 0 cells added/removed/moved/resized, 71 nets rerouted; chains 1,366-1,367; own power 18.869 / 18.876 mW; port skew 14.3 ps"
+023-release-1.2,db88667,"whole sign-off of base and ECO, --release (build folder of run 022)",24.9,0,5.8,0,0,9450,"SIGNOFF PASS dmm (30 passed) and dmm_eco (32 passed) with the release bars; own checks 8 of 9 (clock_arcs fails: clk arcs 3.3-3.5 ps below sign-off's arrival less the driver, limit 2.7 ps)"

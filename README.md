@@ -9,79 +9,119 @@ expansion lanes testing eight children a cycle. It is hardened as one flat
 macro on ASAP7 at 1.0 GHz with ten SRAMs (eight 256x64 queue banks, two 64x256
 ray tables) and arrayed 144 times on the GPU.
 
-![Routed layout by unit](runs/018_units.png)
+![Routed layout by unit](runs/022_units.png)
 
-The picture is the routed layout of release 1.1 (run 018), with the cells
-coloured by unit: queue banks along the north edge, ray tables in the south
+The picture is the routed layout of release 1.2 (the ECO of run 022), with the
+cells coloured by unit and the unused spare groups in magenta: queue banks along the north edge, ray tables in the south
 corners under their lanes, request pins west and response pins east in one
 band.
 
 ## Releases
 
-**Release 1.1 is signed off at commit b257f0f.** At that commit `make
-signoff NUM_CORES=4 SIGNOFF_ARGS="--release -j 8"` ended SIGNOFF PASS with the release bars (run
-019, 30 passed, nothing open or unrun). The release
-sequence of design review R11-4: `make signoff NUM_CORES=4
-SIGNOFF_ARGS=--record` in a fresh clone of 6e132e2 with the locked copy beside
-it and an empty build folder (run 018, SIGNOFF OPEN with only rebuilt open,
-since views/ still held 1.0's); its views and runs/signoff.csv committed with
-no flow input changed (b257f0f); then the release run on that commit in the
-same build folder (run 019). Release notes:
+**Release 1.2 is signed off at commit db88667.** At that commit `make -j2
+signoff NUM_CORES=4 SIGNOFF_ARGS=--release` ended SIGNOFF PASS with the release
+bars for the base (signoff/dmm.toml) and for the ECO (signoff/dmm_eco.toml),
+and ran the own checks on the ECO's layout and the scan and floorplan checks on
+the base (run 023). It followed the release sequence of design review R11-4
+with both configurations: a fresh clone of 500bfa0 beside the locked copy, an
+empty build folder and pinned thread counts built the base and the ECO and ran
+`make signoff SIGNOFF_ARGS=--record` (run 022, restarted three times in the
+same folder after fixes to eco_clean, the ECO's route and the own-check order,
+see runs/022_clean_record.rst); its views and runs/signoff.csv were committed
+with no flow input changed (db88667, whose only change against the run's
+commit 5edab78 apart from them is the own-check order in the Makefile); then
+the release run on that commit in the same build folder. The hand-off views
+are the ECO's (views/), and the base's are kept in views/base/. Release notes:
 doc/release_notes.rst.
 
-**Release 1.0 is signed off at commit f5c7372** (runs 013 and 014). The
-repository holds no tag. To rebuild either release, clone the repository,
-check out its commit, link build/ to an empty folder and run `make signoff`.
+**Release 1.1 is signed off at commit b257f0f** (runs 018 and 019, SIGNOFF PASS
+with the release bars, 30 passed). **Release 1.0 is signed off at commit
+f5c7372** (runs 013 and 014). The repository holds no tag. To rebuild a
+release, clone the repository beside the locked copy, check out its commit,
+link build/ to an empty folder and run `make signoff` (for 1.2, `make -j2
+signoff NUM_CORES=4`, which builds the base, then the ECO on it). Each
+commit's own Makefile and flow build its release.
 
 ## Targets
 
 Each figure is sign-off's unless it says otherwise, on the workload at TT for
 power. The 1.0 column is runs 013 and 014 (commit eef2d21 for the layout,
 f5c7372 for the views), the 1.1 column runs 018 and 019 (commit 6e132e2 for
-the layout, b257f0f for the views and the release).
+the layout, b257f0f for the views and the release), the 1.2 columns runs 022
+and 023 (commit 5edab78 for the layouts, db88667 for the views and the
+release). The own checks run on the ECO's layout, which is the one handed
+off; on the base only the scan and floorplan checks run.
 
-| Target | Limit | 1.0 | 1.1 |
-|---|---|---|---|
-| Setup, func, SS (extracted) | not negative; 1.1 floor +10 ps | +11.7 ps | +18.5 ps |
-| Hold, func and shift, FF | not negative; 1.1 floor +2 ps | +1.9 ps | +2.7 ps |
-| Insertion delay, clk, SS | at most 350 ps | mean 272.6 ps; 275.0 to 313.8 ps with the 5% derate (own check) | mean 284.7 ps; 287.1 to 334.2 ps with the derate |
-| Insertion delay, axi_clk, SS | at most 350 ps | 285.5 to 294.7 ps with the derate | 302.8 to 307.0 ps with the derate |
-| Skew | at most 80 ps | 41.0 ps, port skew 15.4 ps | 44.3 ps, port skew 15.7 ps |
-| Roots balanced (own check) | within 20 ps | 3.7 ps | 2.4 ps |
-| Clock-pin slew at TT | at most 60 ps | not recorded | 55.0 ps |
-| Slew and capacitance | Liberty's limits | pass | pass (worst slew 303.1 ps at SS) |
-| Macro's own power (power_mw less the SRAMs) | 1.1: at least 20% under 1.0 | 24.098 mW | 18.998 mW (-21.2%) |
-| Clock / sequential / combinational power | | 7.784 / 7.860 / 8.454 mW | 3.740 / 7.119 / 8.139 mW |
-| Clock buffers on clk | 1.1: at least 25% fewer | 1,736 and 766 dummy loads | 1,255, no dummy loads (-27.7%) |
-| Hold cells | 1.1: at most half | 3,841, all BUFx2 | 1,462, mostly HB delay cells (-61.9%) |
-| Static IR drop, fed at the bumps | 3% per rail | 1.77% | 1.74% |
-| Routing, DRC, LVS | clean | clean | clean, router 0 violations |
-| Expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | 1.952 |
-| Narrow footprint (P = 10.8) | against P/7 = 1.546 | 1.545 | 1.545 |
-| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis, 65,233 placed | 59,497 at synthesis, 61,569 placed |
-| Utilization, outline | 56%, 1.4:1, die 209.95 x 151.20 um | 55.9% at the floorplan, 61.6% routed | 55.95% at the floorplan, 60.2% routed, same die |
-| SLVT share (own check) | at most 35% | 10.62% | 11.12% |
-| Scan (own check) | eight chains | 8 chains of 1,366 to 1,367 flops | 8 chains of 1,366 to 1,367 flops |
-| Liberty models against sign-off timing (own check) | within 10 ps | within 2.4 ps | within 2.7 ps; clock-tree arcs within 0.1 ps (run 019) |
-| Mutants, coverage (locked bench) | 26 of 30, 14 of 20; 90% | 100%, 100%; 100% | 100%, 100%; 100% |
+| Target | Limit | 1.0 | 1.1 | 1.2 base | 1.2 (ECO, released) |
+|---|---|---|---|---|---|
+| Setup, func, SS (extracted) | not negative; 1.1 and 1.2 floor +10 ps | +11.7 ps | +18.5 ps | +24.9 ps | +24.9 ps |
+| Hold, func and shift, FF | not negative; 1.1 and 1.2 floor +2 ps | +1.9 ps | +2.7 ps | +5.8 ps | +5.8 ps |
+| Insertion delay, clk, SS | at most 350 ps | mean 272.6 ps; 275.0 to 313.8 ps with the 5% derate (own check) | mean 284.7 ps; 287.1 to 334.2 ps with the derate | mean 284.0 ps | mean 284.0 ps; 285.4 to 325.7 ps with the derate |
+| Insertion delay, axi_clk, SS | at most 350 ps | 285.5 to 294.7 ps with the derate | 302.8 to 307.0 ps with the derate | mean 282.9 ps | mean 284.5 ps; 303.8 to 314.1 ps with the derate |
+| Skew | at most 80 ps | 41.0 ps, port skew 15.4 ps | 44.3 ps, port skew 15.7 ps | 37.9 ps, port skew 14.3 ps | 37.9 ps, port skew 14.3 ps |
+| Roots balanced (own check) | within 20 ps | 3.7 ps | 2.4 ps | not run on the base | 0.5 ps |
+| Clock-pin slew at TT | at most 60 ps | not recorded | 55.0 ps | 54.5 ps | 54.5 ps |
+| Slew and capacitance | Liberty's limits | pass | pass (worst slew 303.1 ps at SS) | pass | pass |
+| Macro's own power (power_mw less the SRAMs) | 1.1: at least 20% under 1.0; 1.2: at most 2% over 1.1 | 24.098 mW | 18.998 mW (-21.2%) | 18.869 mW (-0.7%) | 18.876 mW (-0.6%) |
+| Clock / sequential / combinational power |  | 7.784 / 7.860 / 8.454 mW | 3.740 / 7.119 / 8.139 mW | 3.618 / 7.109 / 8.142 mW | 3.621 / 7.112 / 8.143 mW |
+| Clock buffers on clk | 1.1: at least 25% fewer | 1,736 and 766 dummy loads | 1,255, no dummy loads (-27.7%) | 1,152, no dummy loads | 1,152, no dummy loads |
+| Hold cells | 1.1: at most half | 3,841, all BUFx2 | 1,462, mostly HB delay cells (-61.9%) | 1,504 (718 HB1, 215 HB2, 15 HB3, 445 HB4, 111 BUFx2) | 1,504, as the base |
+| Static IR drop, fed at the bumps | 3% per rail | 1.77% | 1.74% | 1.74% | 1.74% |
+| Routing, DRC, LVS | clean | clean | clean, router 0 violations | clean, router 0 violations | clean, router 0 violations |
+| Expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | 1.952 | 1.952 | 1.952 |
+| Narrow footprint (P = 10.8) | against P/7 = 1.546 | 1.545 | 1.545 | 1.545 | 1.545 |
+| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis, 65,233 placed | 59,497 at synthesis, 61,569 placed | 59,497 at synthesis, 62,256 placed with 756 spares | 62,256 placed (27 spares in use); the patched RTL synthesizes to 59,324 |
+| Utilization, outline | 56%, 1.4:1, die 209.95 x 151.20 um | 55.9% at the floorplan, 61.6% routed | 55.95% at the floorplan, 60.2% routed, same die | 56.26% at the floorplan with the spares, 60.4% routed, same die | 60.4% routed, same die |
+| SLVT share (own check) | at most 35% | 10.62% | 11.12% | not run on the base | 10.86% |
+| Scan (own check) | eight chains | 8 chains of 1,366 to 1,367 flops | 8 chains of 1,366 to 1,367 flops | 8 chains of 1,366 to 1,367 flops (10,932) | 8 chains of 1,366 to 1,367 flops (10,935) |
+| Liberty models against sign-off timing (own check) | within 10 ps | within 2.4 ps | within 2.7 ps; clock-tree arcs within 0.1 ps (run 019) | not run on the base | port arcs within 1.4 ps; clock-tree arcs within 0.1 ps of flat timing, but 3.3 to 3.5 ps below sign-off's arrival less the driver (clock_arcs fails, see Status) |
+| ECO: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; recorded |  |  |  | 0, 0, 0, 0; 71 |
+| Mutants, coverage (locked bench; the ECO on its patched copy) | 26 of 30, 14 of 20; 90% | 100%, 100%; 100% | 100%, 100%; 100% | 100%, 100%; 100% | 100%, 100%; 100% |
 
 The power by role, from scripts/power_split.tcl (runs/015_power_baseline.rst
-for 1.0, runs/018_clean_record.rst for 1.1):
+for 1.0, runs/018_clean_record.rst for 1.1, runs/023_release.rst for 1.2):
 
-| Role | 1.0 mW | 1.1 mW |
-|---|---|---|
-| clock buffers and dummy loads | 7.717 | 3.671 |
-| clock gates | 0.066 | 0.069 |
-| registers and the lockup latch | 7.860 | 7.119 |
-| hold cells | 0.502 | 0.169 |
-| port buffers | 0.126 | 0.142 |
-| placement and repair buffers | 1.507 | 1.501 |
-| logic | 6.319 | 6.327 |
-| macro's own, in all | 24.098 | 18.998 |
+| Role | 1.0 mW | 1.1 mW | 1.2 base mW | 1.2 ECO mW |
+|---|---|---|---|---|
+| clock buffers and dummy loads | 7.717 | 3.671 | 3.549 | 3.552 |
+| clock gates | 0.066 | 0.069 | 0.069 | 0.069 |
+| registers and the lockup latch | 7.860 | 7.119 | 7.109 | 7.112 |
+| hold cells | 0.502 | 0.169 | 0.177 | 0.177 |
+| port buffers | 0.126 | 0.142 | 0.142 | 0.142 |
+| placement and repair buffers | 1.507 | 1.501 | 1.498 | 1.498 |
+| logic | 6.319 | 6.327 | 6.325 | 6.325 |
+| unused spares | | | 0.000 | 0.000 |
+| macro's own, in all | 24.098 | 18.998 | 18.869 | 18.876 |
 
 There is one level (dmm, flat), so flat timing is the sign-off run itself.
 Figures that touch the SRAMs rest on their typical-only timing views and on
 the specified SRAM power, so they are estimates.
+
+## What changed for 1.2
+
+- Spare cells in the base layers (Killarney-DMM back end, Spare cells): 42
+  groups of 18 cells (756 cells, 94.3 um2) on a grid outside the SRAM halos,
+  denser over the register, sequencer and response logic, placed and fixed
+  before the tree by flow/spares.tcl. The spare flops are SDFH with tied
+  clocks. The scan checks leave out only the rule's unused spares and each
+  fails on a clocked, unchained spare.
+- STATUS bits 3:2 write-one-to-clear (Specification, Clearing the sticky
+  bits; Interface, Outcomes where requests meet), made as a metal-only ECO:
+  the patches in eco/ change a copy of the frozen RTL and bench, and
+  eco/status_clear.tcl wires 20 spares into the base's routed database, adds
+  7 spare delay cells for hold, splices the three spare flops into the scan
+  chains and evens the chains again, and routes the change in metal. Its own
+  configuration, signoff/dmm_eco.toml, holds the base layers, ports, pins,
+  pin order, outline and the layers V6 to M9 in its [frozen] table.
+- The base keeps release 1.1's RTL and function (`git diff b257f0f -- rtl/
+  tb/ tests/cases/` is empty). Its ECO stage found nothing to repair in the
+  clean build, and eco_clean now copes with that.
+- The ECO's detailed route runs in a session of its own, so that a retry after
+  DRT-1231 starts from a database that still holds the base's wires and
+  redraws only the stopped cell's nets (run 022).
+- Hand-off: views/ holds the ECO's views and views/base/ the base's, each
+  compared by its own rebuilt check. doc/integration.rst is measured on the
+  released (ECO) layout of run 022.
 
 ## What changed for 1.1
 
@@ -113,50 +153,35 @@ the specified SRAM power, so they are estimates.
 
 ## Status
 
-Release 1.2 (spare cells in the base layers, and STATUS bits 3:2 made
-write-one-to-clear as a metal-only ECO on them) is open; nothing of it is
-released. Landed so far (runs/020_base_and_eco.rst, trial runs 020 and 021 in
-the working build folder at the flow of fd2fa3a):
+Issue 16 (release 1.2) is done but for the misses below: both configurations
+end SIGNOFF PASS with the release bars (run 023), the frozen check keeps the
+base layers, every ECO cell is a spare of the base, the floors and every
+locked limit hold, and the integration notes are measured on the released
+layout (run 022). Figures in this README come from runs 022 and 023 at
+commits 5edab78 and db88667.
 
-- The spare rule (doc/backend.rst, Spare cells) and flow/spares.tcl: 42
-  groups, 756 cells, 94.3 um2, fixed before the tree. The base's sign-off
-  (signoff/dmm.toml) ended SIGNOFF PASS: setup +26.7 ps at SS, hold +6.1 ps
-  at FF, the macro's own power 18.867 mW (0.7% under 1.1's 18.998), port skew
-  14.9 ps (under 1.0's 15.4), 62,263 placed cells, 60.4% routed. rtl/, tb/
-  and tests/cases/ are as at b257f0f.
-- The change: specification (Clearing the sticky bits) and interface rows,
-  the bench patch (written first, fails 3 of 12 runs on the frozen RTL) and
-  the RTL patch in eco/, eco/status_clear.tcl on the base's routed database
-  (22 spares, no cell added, removed, moved or resized, 55 nets rerouted) and
-  signoff/dmm_eco.toml. Its sign-off passed 30 checks, equivalence and gate
-  simulation against the patched RTL among them; frozen passed when run
-  again alone with the corrected held layers; record has no dmm_eco row yet.
-- Scan checks that leave out only unused spares, each failing on a clocked
-  spare; scripts/clock_arcs.py comparing the clock-tree arcs with sign-off's
-  arrival less the driver at SS, TT and FF (release 1.1: within 1.7 ps,
-  runs/019_release.rst); CI runs the ECO's bench and its placed-database
-  checks side by side.
+Open, each also a row of signoff/pending:
 
-Open:
-
-- The release sequence of R11-4 for both configurations (clean --record run
-  in a fresh clone, views committed, --release run) has not been run. views/
-  and views/base/ hold run 020/021's trial views.
-- scan_shift fails equal_lengths on the ECO's netlist: all three used spares
-  went into chain 7 (1,369 flops against 1,366 and 1,367). The splice must
-  spread them over chains.
-- doc/integration.rst's tables still describe release 1.0's layout.
-- CI: under 20 minutes on the platform (1161 s), 22.6 minutes under load here.
-- The base's ECO stage still meets DRT-1231 and its retry redraws the whole
-  design; eco_clean then routes what is left. The ECO of 1.2 met no DRT-1231.
-- Known weaknesses of 1.1 still stand where not named above (see
-  doc/release_notes.rst).
-
-signoff/pending lists the open items with their figures.
+- clock_arcs (own check) fails on the released layout: the Liberty clk
+  clock-tree arcs lie 3.3 ps (SS), 3.4 ps (TT) and 3.5 ps (FF) below
+  sign-off's arrival less the driver, against the check's 2.7 ps. The
+  difference equals the wire from the clk pin to its nearest load (3.3 ps at
+  SS), which the models' definition of insertion takes out with the driver
+  (Killarney-DMM integration notes, Insertion delay) and the check does not.
+  The arcs agree with flat timing within 0.1 ps. Neither the models nor the
+  check were changed.
+- In run 023 make stopped after that failure, so the own checks' bad-input
+  runs and the base's scan and floorplan checks did not run in it; they ran
+  afterwards on the same build (runs/023_release.rst).
+- CI time (ci_time): CI passed on the platform in 1409 s at the last landing, over the 20-minute aim. Its critical path is the flow group: synthesis, then floorplan to detailed placement of the frozen base, then the early sign-off run (101 s). The test group alone took 357 s here. A CI run from a fresh clone of db88667 with an empty HOME was started beside run 023's own checks; its time is in runs/023_release.rst once it ends.
+- Known weaknesses of 1.2, and those of 1.1 that still stand, are in
+  doc/release_notes.rst.
 
 ## Hand-off views
 
-`make handoff` writes the views of the final database into build/handoff:
+`make eco_handoff` writes the views of the ECO's final database, which are
+release 1.2's, into build/eco/handoff, and `make handoff` those of the base into
+build/handoff:
 dmm_top.gds, the abstract dmm_top.lef (SYMMETRY Y, for the mirrored
 placement), the Liberty models dmm_top_ss.lib, dmm_top_tt.lib and
 dmm_top_ff.lib with their early-delay companions dmm_top_*_min.lib, the gate
@@ -164,8 +189,13 @@ netlist dmm_top.v, the functional constraints dmm_top.sdc, the parasitics
 dmm_top.spef and the pin list dmm_top_pins.csv. The LEF, the Liberty models
 and the pin list are kept in views/ (`make keep_views` refreshes them), and
 sign-off's rebuilt check compares them with the ones that a run builds. views/
-holds release 1.1's (run 018). The netlist, SPEF and GDS are rebuilt by make and
-are not kept in the repository. The GDS of release 1.1 (build/handoff/dmm_top.gds,
+holds release 1.2's, the ECO's (run 022, make eco_keep_views), and views/base/
+the base's (make keep_base_views). The netlist, SPEF and GDS are rebuilt by make and
+are not kept in the repository. The GDS of release 1.2 (the ECO's,
+build/eco/handoff/dmm_top.gds, run 022) is 106,613,138 bytes with SHA-256
+63bb43b90d33a6c9ad67356053a1cbe40dad254f1baa2910e4939377ceeb705a, and that of
+its base (build/handoff/dmm_top.gds) 106,537,278 bytes with SHA-256
+64ca94d436bbfdfca2c851b1db8461ecfafa56a8fbf69a9a5a1ca89d9966785d. The GDS of release 1.1 (build/handoff/dmm_top.gds,
 run 018) is 106,387,244 bytes with SHA-256
 f64b2aeaca6fcfb8a26b26497598d112d7617afea07efff499033135eda0ff19; that of
 release 1.0 (run 013) is 108,238,830 bytes with SHA-256
@@ -215,7 +245,10 @@ test) and `signoff run --early` on the placed database. Other targets:
 | make check_floorplan | floorplan and scan targets on the placed database |
 | make backend | clock trees, scan order, repair, routing, ECO, fill, GDS and views |
 | make handoff | the hand-off views in build/handoff |
-| make signoff | backend, handoff, the whole sign-off run and our own scripts (SIGNOFF_ARGS=--record or --release) |
+| make signoff | the base and its sign-off (signoff/dmm.toml), the ECO and its sign-off (signoff/dmm_eco.toml), our own scripts on the ECO's layout and the scan and floorplan checks on the base (SIGNOFF_ARGS=--record or --release; -j2 runs the two sign-offs side by side) |
+| make eco_backend | the patched copy (eco/), its synthesis, the ECO on the base's routed database, its GDS and views |
+| make eco_bench | the ECO configuration's bench on the patched copy |
+| make keep_base_views, make eco_keep_views | refresh views/base/ from the base, and views/ with doc/interface_pins.inc from the ECO |
 | make coverage | line and branch coverage of the bench |
 | make own_checks | the project's own sign-off scripts on the final database |
 | make own_checks_bad | each own check shown failing on a perturbed copy |
