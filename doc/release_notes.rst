@@ -146,7 +146,7 @@ Known weaknesses
   mode, so its shift rows cover the ungated registers only.
 - Hold at FF is +5.8 ps, and the 1.1 weaknesses on the repair stage's slew
   estimate, the far ray of DR-1 and the withheld-credit test still stand.
-- CI: CI passed on the platform in 1409 s at the last landing, over the 20-minute aim. Its critical path is the flow group: synthesis, then floorplan to detailed placement of the frozen base, then the early sign-off run (101 s). The test group alone took 357 s here. A CI run from a fresh clone of db88667 with an empty HOME was started beside run 023's own checks; its time is in runs/023_release.rst once it ends.
+- CI: CI from a fresh clone of db88667 with an empty HOME passed (11 of 11 steps) in 1,498 s here, beside run 023's own checks, and 1,409 s on the platform at the last landing, over the 20-minute aim. The critical path is the flow group: synthesis 247 s, floorplan to detailed placement 1,116 s and the early sign-off run 125 s; the test group ends within 7 minutes. Placement used 1,469 s of CPU in its 1,116 s, so it runs almost on one thread and more threads would not shorten it. Its stages are the frozen base's (global placement alone took 745 s in run 022), so CI was not brought under 20 minutes.
 
 
 Release 1.1

@@ -83,3 +83,28 @@ sign-off's figures back::
 
 Clock buffers on clk: 745 tree, 221 leaf, 39 delay padding, 117 leaf
 balance and 30 SRAM chain buffers (1,152, against 1.1's 1,255).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of db88667 with an empty HOME, started beside
+this run's own checks and bad-input runs::
+
+    pass model 9 s, cpu 8 s
+    pass coverage 45 s, cpu 90 s
+    pass bench 42 s, cpu 83 s
+    pass unit 158 s, cpu 157 s
+    pass eco_bench 70 s, cpu 101 s
+    pass synth 247 s, cpu 266 s
+    pass mutants 213 s, cpu 962 s
+    pass place 1116 s, cpu 1469 s
+    pass check_floorplan 23 s, cpu 22 s
+    pass check_floorplan_bad 96 s, cpu 95 s
+    pass early 125 s, cpu 493 s
+    11 passed, 0 failed
+    CI rc=0 wall 1498 s
+
+The test group ends within 7 minutes. The flow group (synthesis, placement,
+then the placed-database checks) is the whole critical path, and placement
+runs almost on one thread, so its 1,116 s is set by the frozen base's stages.
+CI stays over its 20-minute aim.
