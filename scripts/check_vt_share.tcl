@@ -9,7 +9,10 @@ if {[info exists env(DMM_FAULT)] && $env(DMM_FAULT) eq "all_slvt"} {
     set db [ord::get_db]
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
-        if {[regsub {_(L|R)$} $name _SL twin] && [set master [$db findMaster $twin]] ne "NULL"} { $inst swapMaster $master }
+        if {[regsub {_(L|R)$} $name _SL twin] && [set master [$db findMaster $twin]] ne "NULL"} {
+            $inst setDoNotTouch 0
+            $inst swapMaster $master
+        }
     }
 }
 
