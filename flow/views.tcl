@@ -49,19 +49,6 @@ if {$view eq "abstract"} {
     set raw $views/$name.lib.raw
     write_timing_model -library_name $name -cell_name dmm_top $raw
 
-    # write_timing_model times the block without the OCV derates and writes the late clock-to-output
-    # alone, which then served hold at the parent too (up to 150 ps late at SS). We keep its ports,
-    # pin capacitances and load tables, and take every figure from timing as sign-off does it, with
-    # the port drivers and derates in place and the drivers' own delay taken out. Setup and hold
-    # carry the derates, because a parent derates no check arc of the model. The clock-to-output
-    # tables carry none, because the parent derates them as cell delays, and the early tables go to
-    # a second library for read_liberty -min.
-    set source [open $views/dmm_top.sdc]
-    foreach line [split [read $source] \n] {
-        if {[string match set_driving_cell* $line]} { eval $line }
-    }
-    close $source
-
     # arrival or required times at a pin in ps, by clock edge
     proc pin_times {pin rf side property} {
         set times {}
@@ -75,6 +62,60 @@ if {$view eq "abstract"} {
         $paths finish
         return $times
     }
+
+    # midpoint of the early and late arrival of one clock edge at a pin, in ps
+    proc mean_arrival {pin rf key} {
+        set early [pin_times $pin $rf min arrival]
+        set late [pin_times $pin $rf max arrival]
+        if {![dict exists $early $key] || ![dict exists $late $key]} { return "" }
+        return [expr {([tcl::mathfunc::min {*}[dict get $early $key]] + [tcl::mathfunc::max {*}[dict get $late $key]]) / 2}]
+    }
+
+    # Arrival at each load of each clock pin before the port drivers go in, by pin, edge and load.
+    # The clock-tree arcs take out the driver's own delay, the shift that it gives the pin's nearest
+    # load, and keep the wire from the pin to that load, which belongs to the block (3.3 ps on clk
+    # at SS in run 023, where taking it out with the driver put the arcs below sign-off's arrival
+    # less the driver).
+    proc clock_load_arrivals {} {
+        sta::worst_slack_cmd max
+        sta::worst_slack_cmd min
+        set found {}
+        foreach clock [all_clocks] {
+            foreach source [$clock sources] {
+                if {![$source is_top_level_port]} continue
+                foreach rf {rise fall} {
+                    set key [sta::get_name $clock]/$rf
+                    set origin [mean_arrival $source $rf $key]
+                    if {$origin eq ""} { error "no $rf arrival at [get_full_name $source]" }
+                    dict set found [get_full_name $source] $rf [get_full_name $source] $origin
+                    set loads [$source connected_pin_iterator]
+                    while {[$loads has_next]} {
+                        set load [$loads next]
+                        if {![$load is_load] || [$load is_top_level_port]} continue
+                        set arrival [mean_arrival $load $rf $key]
+                        if {$arrival ne ""} { dict set found [get_full_name $source] $rf [get_full_name $load] $arrival }
+                    }
+                    $loads finish
+                }
+            }
+        }
+        if {![dict size $found]} { error "no arrival at the loads of a clock pin" }
+        return $found
+    }
+    set bare_loads [clock_load_arrivals]
+
+    # write_timing_model times the block without the OCV derates and writes the late clock-to-output
+    # alone, which then served hold at the parent too (up to 150 ps late at SS). We keep its ports,
+    # pin capacitances and load tables, and take every figure from timing as sign-off does it, with
+    # the port drivers and derates in place and the drivers' own delay taken out. Setup and hold
+    # carry the derates, because a parent derates no check arc of the model. The clock-to-output
+    # tables carry none, because the parent derates them as cell delays, and the early tables go to
+    # a second library for read_liberty -min.
+    set source [open $views/dmm_top.sdc]
+    foreach line [split [read $source] \n] {
+        if {[string match set_driving_cell* $line]} { eval $line }
+    }
+    close $source
 
     # Delay of a port's driving cell, early or late. The timer adds it to the wire delay of each load,
     # so the nearest load gives it best: at clk the far load of the port sees 6 ps more wire.
@@ -171,18 +212,11 @@ if {$view eq "abstract"} {
         }
     }
 
-    # midpoint of the early and late arrival of one clock edge at a pin, in ps
-    proc mean_arrival {pin rf key} {
-        set early [pin_times $pin $rf min arrival]
-        set late [pin_times $pin $rf max arrival]
-        if {![dict exists $early $key] || ![dict exists $late $key]} { return "" }
-        return [expr {([tcl::mathfunc::min {*}[dict get $early $key]] + [tcl::mathfunc::max {*}[dict get $late $key]]) / 2}]
-    }
-
     # Clock-tree arcs, from the clock pin to the registers (SRAMs left out). Each register counts at
     # the midpoint of its early and late arrival, as sign-off measures insertion, which takes the 5%
-    # derate back out. The port driver's delay, the arrival at the nearest load of the pin, comes out
-    # too, because the SM's tree ends in a driver of its own.
+    # derate back out. The port driver's own delay comes out too, because the SM's tree ends in a
+    # driver of its own: the shift that the driver gives the pin's nearest load, so that the wire
+    # from the pin to that load stays in the arcs.
     set trees {}
     dict for {pin pin_arcs} $arcs {
         if {![llength [lsearch -all -glob [lmap arc $pin_arcs { lindex $arc 1 }] *_clock_tree_path]]} continue
@@ -195,17 +229,22 @@ if {$view eq "abstract"} {
         foreach rf {rise fall} {
             set key $clock/$rf
             set origin [mean_arrival $port_pin $rf $key]
-            set driver {}
+            set nearest ""
             set loads [$port_pin connected_pin_iterator]
             while {[$loads has_next]} {
                 set load [$loads next]
                 if {![$load is_load] || [$load is_top_level_port]} continue
                 set arrival [mean_arrival $load $rf $key]
-                if {$arrival ne ""} { lappend driver [expr {$arrival - $origin}] }
+                if {$arrival ne "" && ($nearest eq "" || $arrival < [lindex $nearest 1])} {
+                    set nearest [list [get_full_name $load] $arrival]
+                }
             }
             $loads finish
-            if {$origin eq "" || ![llength $driver]} { error "no $rf arrival at $pin or its loads" }
-            set driver [tcl::mathfunc::min {*}$driver]
+            if {$origin eq "" || $nearest eq ""} { error "no $rf arrival at $pin or its loads" }
+            lassign $nearest nearest_load nearest_arrival
+            if {![dict exists $bare_loads $pin $rf $nearest_load]} { error "no $rf arrival at $nearest_load without the driver" }
+            set wire [expr {[dict get $bare_loads $pin $rf $nearest_load] - [dict get $bare_loads $pin $rf $pin]}]
+            set driver [expr {$nearest_arrival - $origin - $wire}]
             set insertions {}
             foreach register [all_registers -clock $clock -clock_pins] {
                 if {[[[sta::sta_to_db_inst [$register instance]] getMaster] isBlock]} continue
@@ -216,8 +255,8 @@ if {$view eq "abstract"} {
             set insertions [lsort -real $insertions]
             dict set trees $pin min_clock_tree_path $rf [lindex $insertions 0]
             dict set trees $pin max_clock_tree_path $rf [lindex $insertions end]
-            puts [format "model %s: %s %s, driver %.1f ps taken out, %d registers at %.1f / %.1f / %.1f ps" $name $clock $rf \
-                      $driver [llength $insertions] [lindex $insertions 0] \
+            puts [format "model %s: %s %s, driver %.3f ps taken out at %s (wire from the pin %.3f ps kept), %d registers at %.1f / %.1f / %.1f ps" \
+                      $name $clock $rf $driver $nearest_load $wire [llength $insertions] [lindex $insertions 0] \
                       [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions]}] [lindex $insertions end]]
         }
     }

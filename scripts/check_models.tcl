@@ -90,36 +90,68 @@ proc read_arcs {file} {
     return [list $ports $arcs $trees $drivers $insertions]
 }
 
-# Clock insertion as the models define it: from the clock pin to every register that sign-off
-# times, at the midpoint of the early and late arrival (sign-off's own measure, which takes the 5%
-# derate back out), less the port driver's delay, which is the arrival at the nearest load of the
-# pin. The late figures keep the derate and serve the integration notes only.
-proc measure_trees {file} {
-    set out [open $file a]
-    set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
-    if {![dict size $sinks]} { error "no register has a clock arrival" }
-    foreach clock [lsort [dict keys $sinks]] {
+# Arrivals at each load of each clock pin, the midpoint of early and late and the late one, by
+# pin, edge and load, in seconds.
+proc clock_load_arrivals {} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set arrivals {}
+    foreach clock [all_clocks] {
+        set clock [sta::get_name $clock]
         set port [lindex [[sta::find_clock $clock] sources] 0]
-        if {$port eq "" || ![$port is_top_level_port]} { error "$clock has no clock pin" }
+        if {$port eq "" || ![$port is_top_level_port]} continue
         set name [get_full_name $port]
         foreach rf {rise fall} {
-            set driver {}
-            set late_driver {}
             set connected [$port connected_pin_iterator]
             while {[$connected has_next]} {
                 set load [$connected next]
                 if {![$load is_load] || [$load is_top_level_port]} continue
                 set vertex [lindex [$load vertices] 0]
                 set found [::clock_arrival::at_vertex $vertex $rf 1]
-                if {[dict exists $found $clock]} { lappend driver [lindex [dict values [dict get $found $clock]] 0] }
+                if {![dict exists $found $clock]} continue
+                set late {}
                 dict for {key time} [::clock_arrival::edges $vertex $rf max] {
-                    if {[lindex $key 0] eq $clock && [lindex $key 2] eq $rf} { lappend late_driver $time }
+                    if {[lindex $key 0] eq $clock && [lindex $key 2] eq $rf} { lappend late $time }
                 }
+                if {![llength $late]} continue
+                dict set arrivals $name $rf [get_full_name $load] \
+                    [list [lindex [dict values [dict get $found $clock]] 0] [tcl::mathfunc::min {*}$late]]
             }
             $connected finish
-            if {![llength $driver] || ![llength $late_driver]} { error "no $rf arrival at the loads of $name" }
-            set driver [tcl::mathfunc::min {*}$driver]
-            set late_driver [tcl::mathfunc::min {*}$late_driver]
+        }
+    }
+    return $arrivals
+}
+
+# Clock insertion as the models define it: from the clock pin to every register that sign-off
+# times, at the midpoint of the early and late arrival (sign-off's own measure, which takes the 5%
+# derate back out), less the port driver's own delay: the shift that the driver gives the pin's
+# nearest load against a session without port drivers (bare), so that the wire from the pin to
+# that load stays in. The late figures keep the derate and serve the integration notes only.
+proc measure_trees {file bare} {
+    set out [open $file a]
+    set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict size $sinks]} { error "no register has a clock arrival" }
+    set loads [clock_load_arrivals]
+    foreach clock [lsort [dict keys $sinks]] {
+        set port [lindex [[sta::find_clock $clock] sources] 0]
+        if {$port eq "" || ![$port is_top_level_port]} { error "$clock has no clock pin" }
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            if {![dict exists $loads $name $rf]} { error "no $rf arrival at the loads of $name" }
+            # the nearest load, early-late midpoint and late apart
+            set nearest ""
+            set late_nearest ""
+            dict for {load times} [dict get $loads $name $rf] {
+                lassign $times mid late
+                if {$nearest eq "" || $mid < [lindex $nearest 1]} { set nearest [list $load $mid] }
+                if {$late_nearest eq "" || $late < [lindex $late_nearest 1]} { set late_nearest [list $load $late] }
+            }
+            foreach {load_pin index} [list [lindex $nearest 0] 0 [lindex $late_nearest 0] 1] {
+                if {![dict exists $bare $name $rf $load_pin]} { error "no $rf arrival at $load_pin without the driver" }
+            }
+            set driver [expr {[lindex $nearest 1] - [lindex [dict get $bare $name $rf [lindex $nearest 0]] 0]}]
+            set late_driver [expr {[lindex $late_nearest 1] - [lindex [dict get $bare $name $rf [lindex $late_nearest 0]] 1]}]
 
             set nominal {}
             set late {}
@@ -236,8 +268,54 @@ if {[info exists env(DMM_MODEL_ROLE)] && $env(DMM_MODEL_ROLE) eq "flat"} {
     puts $wrapper "endmodule"
     close $wrapper
 
+    # the clock pins' loads without port drivers, from the bare session
+    set bare {}
+    set source [open $work/bare_$corner.txt]
+    foreach line [split [read $source] \n] {
+        if {[lindex $line 0] eq "load"} { dict set bare {*}[lrange $line 1 3] [lrange $line 4 5] }
+    }
+    close $source
+    if {![dict size $bare]} { error "no clock load in $work/bare_$corner.txt" }
+
     measure_arcs $work/flat_$corner.txt
-    measure_trees $work/flat_$corner.txt
+    measure_trees $work/flat_$corner.txt $bare
+    exit 0
+}
+
+# bare session of one corner: the routed database with the constraints less set_driving_cell, for
+# the arrival at the clock pins' loads without a port driver
+if {[info exists env(DMM_MODEL_ROLE)] && $env(DMM_MODEL_ROLE) eq "bare"} {
+    set corner $env(DMM_CORNER)
+    set ::corners [list [dict get $corner_names $corner] $corner]
+    source $root/flow/backend_setup.tcl
+    load_stage $env(DMM_DATABASE)
+    read_spef -corner [dict get $corner_names $corner] $views/dmm_top.spef
+    set ::clock_tree_built 1
+    set copies $work/bare_sdc_$corner
+    file mkdir $copies
+    set removed 0
+    foreach file [glob $root/constraints/*.sdc] {
+        set source [open $file]
+        set lines {}
+        foreach line [split [read $source] \n] {
+            if {[string match set_driving_cell* [string trim $line]]} { incr removed; continue }
+            lappend lines $line
+        }
+        close $source
+        set copy [open $copies/[file tail $file] w]
+        puts -nonewline $copy [join $lines \n]
+        close $copy
+    }
+    if {!$removed} { error "no set_driving_cell in $root/constraints" }
+    read_sdc $copies/dmm_func.sdc
+    set_propagated_clock [all_clocks]
+    set out [open $work/bare_$corner.txt w]
+    dict for {name edges} [clock_load_arrivals] {
+        dict for {rf loads} $edges {
+            dict for {load times} $loads { puts $out [list load $name $rf $load {*}$times] }
+        }
+    }
+    close $out
     exit 0
 }
 
@@ -321,7 +399,12 @@ foreach corner {SS TT FF} {
         close $copy
     }
 
-    file delete $work/flat_$corner.txt $work/model_$corner.txt
+    file delete $work/bare_$corner.txt $work/flat_$corner.txt $work/model_$corner.txt
+    if {![session bare $corner $work/bare_$corner.log]} {
+        verdict $item 0 "the bare session stopped, see $work/bare_$corner.log"
+        verdict $tree_item 0 "the bare session stopped, see $work/bare_$corner.log"
+        continue
+    }
     if {![session flat $corner $work/flat_$corner.log]} {
         verdict $item 0 "the flat session stopped, see $work/flat_$corner.log"
         verdict $tree_item 0 "the flat session stopped, see $work/flat_$corner.log"

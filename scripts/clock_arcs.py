@@ -15,9 +15,10 @@ CLOCKS = ("clk", "axi_clk")
 MODE = "func"
 
 # The port arcs of the models agree with sign-off's timing within 2.7 ps (runs 018 and 019), and the
-# parent times those arcs from the clock pin, so a clock-tree arc is held to the same error. The arcs
-# take the wire from the pin to its first load out with the driver, so they read that wire's delay
-# early here (1.6 ps on clk in run 019).
+# parent times those arcs from the clock pin, so a clock-tree arc is held to the same error. Until
+# release 1.2's second record run the arcs took the wire from the pin to its first load out with the
+# driver, and read that wire's delay early here (3.3 to 3.5 ps on clk in run 023); they now take out
+# the driver's own delay alone, as measured here.
 LIMIT_PS = 2.7
 
 sys.stdout.reconfigure(line_buffering=True)
