@@ -3,6 +3,58 @@ set corner_names {SS slow TT typical FF fast}
 set root [file normalize [file join [file dirname [info script]] ..]]
 set work [file normalize $env(DMM_WORK)]
 
+# bare session of one corner: the constraints less set_driving_cell, for the early and late arrival
+# at each load of the clock pins without a port driver
+if {[info exists env(DMM_SKEW_MODE)] && $env(DMM_SKEW_MODE) eq "bare"} {
+    set corner $env(DMM_CORNER)
+    set ::corners [list [dict get $corner_names $corner] $corner]
+    source $root/flow/backend_setup.tcl
+    load_stage $env(DMM_DATABASE)
+    read_spef -corner [dict get $corner_names $corner] $env(DMM_SPEF)
+    set ::clock_tree_built 1
+    set copies $work/bare_sdc_$corner
+    file mkdir $copies
+    set removed 0
+    foreach file [glob $root/constraints/*.sdc] {
+        set source [open $file]
+        set lines {}
+        foreach line [split [read $source] \n] {
+            if {[string match set_driving_cell* [string trim $line]]} { incr removed; continue }
+            lappend lines $line
+        }
+        close $source
+        set copy [open $copies/[file tail $file] w]
+        puts -nonewline $copy [join $lines \n]
+        close $copy
+    }
+    if {!$removed} { error "no set_driving_cell in $root/constraints" }
+    read_sdc $copies/dmm_func.sdc
+    set_propagated_clock [all_clocks]
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set out [open $work/bare_$corner.txt w]
+    foreach clock {clk axi_clk} {
+        set port [sta::get_port_pin [get_ports $clock]]
+        set connected [$port connected_pin_iterator]
+        while {[$connected has_next]} {
+            set load [$connected next]
+            if {![$load is_load] || [$load is_top_level_port]} continue
+            foreach rf {rise fall} {
+                foreach side {min max} {
+                    dict for {key time} [::clock_arrival::edges [lindex [$load vertices] 0] $rf $side] {
+                        if {[lindex $key 0] eq $clock && [lindex $key 2] eq $rf} {
+                            puts $out [list bare $clock $rf $side [get_full_name $load] $time]
+                        }
+                    }
+                }
+            }
+        }
+        $connected finish
+    }
+    close $out
+    exit 0
+}
+
 # session of one mode at one corner
 if {[info exists env(DMM_SKEW_MODE)]} {
     set mode $env(DMM_SKEW_MODE)
@@ -38,26 +90,38 @@ if {[info exists env(DMM_SKEW_MODE)]} {
     sta::worst_slack_cmd min
     set latencies {}
 
-    # Sign-off starts each clock at a BUFx4 ahead of its pin, which takes 24 ps on clk and 2 ps on
+    # Sign-off starts each clock at a BUFx4 ahead of its pin, which takes 20 ps on clk and 2 ps on
     # axi_clk at SS, so its slacks hold for pins that far apart. A negative source latency of the
-    # driver's delay (the arrival at the nearest load of the pin) puts both pins on the edge, as the
-    # models and the insertion figures count them.
+    # driver's own delay puts both pins on the edge, as the models and the insertion figures count
+    # them: the shift that the driver gives the pin's nearest load against the bare session, so
+    # that the wire from the pin to that load stays in.
+    set bare {}
+    set source [open $work/bare_$corner.txt]
+    foreach line [split [string trim [read $source]] \n] {
+        lassign $line kind clock rf side load time
+        if {$kind eq "bare"} { dict set bare $clock $rf $side $load $time }
+    }
+    close $source
     foreach clock {clk axi_clk} {
         set port [sta::get_port_pin [get_ports $clock]]
         foreach rf {rise fall} {
             foreach side {min max} {
-                set delays {}
+                set nearest ""
                 set connected [$port connected_pin_iterator]
                 while {[$connected has_next]} {
                     set load [$connected next]
                     if {![$load is_load] || [$load is_top_level_port]} continue
                     dict for {key time} [::clock_arrival::edges [lindex [$load vertices] 0] $rf $side] {
-                        if {[lindex $key 0] eq $clock && [lindex $key 2] eq $rf} { lappend delays $time }
+                        if {[lindex $key 0] eq $clock && [lindex $key 2] eq $rf && ($nearest eq "" || $time < [lindex $nearest 1])} {
+                            set nearest [list [get_full_name $load] $time]
+                        }
                     }
                 }
                 $connected finish
-                if {![llength $delays]} { error "no $side $rf arrival at the loads of $clock" }
-                set delay [expr {[tcl::mathfunc::min {*}$delays] * 1e12}]
+                if {$nearest eq ""} { error "no $side $rf arrival at the loads of $clock" }
+                lassign $nearest load time
+                if {![dict exists $bare $clock $rf $side $load]} { error "no bare $side $rf arrival at $load" }
+                set delay [expr {($time - [dict get $bare $clock $rf $side $load]) * 1e12}]
                 puts $out [list driver $clock $rf $side [format %.1f $delay]]
                 dict set latencies $clock $rf $side $delay
             }
@@ -80,6 +144,15 @@ if {[info exists env(DMM_SKEW_MODE)]} {
 file mkdir $work
 set slacks {}
 set drivers {}
+foreach corner {SS TT FF} {
+    file delete $work/bare_$corner.txt
+    set ::env(DMM_SKEW_MODE) bare
+    set ::env(DMM_CORNER) $corner
+    if {[catch {exec [info nameofexecutable] -no_init -exit -threads $::env(DMM_THREADS) [info script] \
+                    >& $work/bare_$corner.log}] || ![file exists $work/bare_$corner.txt]} {
+        error "the bare session at $corner stopped, see $work/bare_$corner.log"
+    }
+}
 foreach mode {func shift} {
     foreach corner {SS TT FF} {
         file delete $work/${mode}_$corner.txt
