@@ -59,8 +59,17 @@ make stopped on that failure, so own_checks_bad and the base's scan and
 floorplan checks did not run in this make. They ran afterwards on the same
 build at the same commit (``make -j1 own_checks_bad`` with the ECO's
 OWN_* settings, then ``make -j1 own_scan_shift check_floorplan
-check_floorplan_bad CHECKED=build/pnr/final.odb``); their results are added
-below when they end.
+check_floorplan_bad CHECKED=build/pnr/final.odb``). The machine stopped
+while they ran, and their log and the build folder were lost with it. Of the
+results seen before the stop, every bad input failed as it should except one:
+check_vt_share's all_slvt input MISSED (the check passed on it), because the
+spares are dont_touch and swapMaster refused to turn them to SLVT
+(ODB-0368), so the bad copy was the good layout. Commit 9db2dca lifts
+dont_touch in that injection; on run 022's ECO layout the check then failed at
+100% SLVT and passed at 10.86% without. The rest of the bad-input runs and
+the base's scan and floorplan checks did not finish here; the next clean
+run, which also carries the clock-tree arc fix (commit c91579a), runs all of
+them in one make (runs/024_clean_record.rst).
 
 Power by role
 -------------

@@ -26,3 +26,4 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 021-eco-1.2,fd2fa3a,"whole sign-off of the metal-only ECO on run 020's base (trial)",26.7,0,6.5,0,0,9451,"30 passed, failed record (no dmm_eco row yet) and frozen (layers list inverted; rerun alone with V6-M9 held: PASS); 22 spares, 0 cells added, removed, moved or resized, 55 nets rerouted; scan_shift fails equal_lengths (3 spares in chain 7)"
 022-clean-record-1.2,5edab78,"make signoff --record in a fresh clone with an empty build folder (base and ECO, restarted three times in one folder)",24.9,0,5.8,0,0,9450,"base SIGNOFF OPEN (28 passed, open only rebuilt); ECO 30 passed, open only rebuilt, frozen 11 of 11; 27 spares, 0 cells added/removed/moved/resized, 71 nets rerouted; chains 1,366-1,367; own power 18.869 / 18.876 mW; port skew 14.3 ps"
 023-release-1.2,db88667,"whole sign-off of base and ECO, --release (build folder of run 022)",24.9,0,5.8,0,0,9450,"SIGNOFF PASS dmm (30 passed) and dmm_eco (32 passed) with the release bars; own checks 8 of 9 (clock_arcs fails: clk arcs 3.3-3.5 ps below sign-off's arrival less the driver, limit 2.7 ps)"
+024-clean-record-1.2,11044bf,"make -j2 signoff --record in a fresh clone with an empty build folder, one make (base and ECO, models keep the clk pin's wire)",26.7,0,6.1,0,0,9451,"base SIGNOFF OPEN (28 passed, open only rebuilt); ECO 30 passed, open only rebuilt, frozen 11 of 11; detailed routing differed from run 022 (setup +27.3 against +24.9 ps), base ECO stage split net3868 and its DRT-1231 retry rerouted the design (3,286 s); 27 spares, 0 cells added/removed/moved/resized, 70 nets rerouted; own power 18.867 / 18.875 mW; port skew 14.9 ps"
