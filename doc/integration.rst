@@ -8,8 +8,9 @@ the same height band, so a copy mirrored about its vertical axis (MY) on an odd
 SM still meets both neighbours with straight wires.
 
 Release 1.2 is a metal-only ECO on the routed database of its base, so the
-released layout is the ECO's. Figures come from run 022, the release 1.2 clean
-build (make signoff from a fresh clone with an empty build folder), and from
+released layout is the ECO's. Figures come from run 024, the second clean
+build of release 1.2 (make signoff from a fresh clone with an empty build
+folder), and from
 the ECO's final database of that run (build/eco/pnr/final.odb) with its
 extracted parasitics, as each section says. A figure of an earlier release is
 named as such.
@@ -57,7 +58,7 @@ AXI4-Lite pins are on M5 along the south edge, from 93.7 to 116.4 um, centred
 on the macro. The north edge has no pins. The interface document gives every
 bus (Killarney-DMM interface, Pins). The abstract puts obstructions on M1 to M9
 over the macro, so the SM routes nothing across it. The ECO changed no pin, and
-run 022's abstract of the ECO has the same outline, pins and obstructions as
+run 024's abstract of the ECO has the same outline, pins and obstructions as
 the base's.
 
 Clocks
@@ -75,15 +76,19 @@ The insertion delay of a clock counts from the macro's clock pin to the clock
 pins of its registers (the flip-flops and the scan lockup latch, SRAMs apart).
 Sign-off times every input with a BUFx4_ASAP7_75t_R driving it, clk and axi_clk
 included, so its clock arrival starts ahead of that driver. We take the
-driver's delay out, because the SM's tree ends in a driver of its own. The
-driver's delay is read as the arrival at the nearest load of the pin, so the
-short wire from the pin to that load (under 3 ps on clk at SS) goes out with
-it, while the driver's slew at the pin stays in. Each register counts at the
+driver's own delay out, because the SM's tree ends in a driver of its own.
+The driver's delay is read as the shift that it gives the arrival at the
+pin's nearest load, against timing of the same layout without port drivers.
+The wire from the pin to that load belongs to the macro and stays in, as does
+the driver's slew at the pin. (Up to release 1.2's run 023 the driver's delay
+was read as the arrival at the nearest load itself, which took that wire out
+too: 3.3 ps on clk at SS in run 023, where the clock_arcs check found the
+arcs that far below sign-off's arrival less the driver.) Each register counts at the
 midpoint of its early and late arrival, as sign-off measures insertion, which
 is the delay without the 5% derate. The late figures keep the 5% late derate
 (late arrival less the driver's late delay).
 
-.. list-table:: Insertion delay of the release 1.2 layout, rising edge, routed parasitics (ps)
+.. list-table:: Insertion delay of the release 1.2 layout, rising edge, routed parasitics, run 024 (ps)
    :header-rows: 1
 
    * - Clock
@@ -96,88 +101,90 @@ is the delay without the 5% derate. The late figures keep the 5% late derate
      - Max, 5% late
    * - clk (10,880 registers)
      - SS
-     - 23.6
-     - 240.3
-     - 260.5
-     - 278.2
-     - 281.3
-     - 300.4
+     - 20.6
+     - 243.4
+     - 264.2
+     - 282.5
+     - 285.3
+     - 305.0
    * -
      - TT
-     - 15.3
-     - 181.5
-     - 196.7
-     - 210.9
-     - 211.9
-     - 227.1
+     - 12.2
+     - 184.8
+     - 200.4
+     - 214.4
+     - 215.9
+     - 230.8
    * -
      - FF
-     - 11.4
-     - 145.9
-     - 162.3
-     - 177.8
-     - 174.4
-     - 191.1
+     - 8.0
+     - 150.5
+     - 166.1
+     - 181.4
+     - 178.5
+     - 194.9
    * - axi_clk (56 registers)
      - SS
-     - 2.2
-     - 279.7
+     - 2.1
+     - 279.6
      - 282.4
-     - 290.7
+     - 291.7
      - 303.7
-     - 311.7
+     - 312.8
    * -
      - TT
      - 1.4
-     - 202.6
-     - 205.6
-     - 213.7
-     - 220.5
-     - 228.6
+     - 202.5
+     - 205.7
+     - 214.6
+     - 220.6
+     - 229.5
    * -
      - FF
-     - 1.1
-     - 158.8
+     - 1.0
+     - 158.7
      - 161.9
-     - 169.6
-     - 173.0
-     - 180.9
+     - 170.4
+     - 173.1
+     - 181.7
 
 The figures come from scripts/check_models.tcl (make own_check_models) on
-release 1.2's final database (run 022's ECO layout), with its extracted
+release 1.2's final database (run 024's ECO layout), with its extracted
 parasitics and its Liberty models. The axi_clk count includes the two spare
-flops that the ECO put on that clock. The same driver takes 23.6 ps on clk and
-2.2 ps on axi_clk at SS, because the clk pin carries 12.1 fF (the wire to its
+flops that the ECO put on that clock. The same driver takes 20.6 ps on clk and
+2.1 ps on axi_clk at SS, because the clk pin carries 12.3 fF (the wire to its
 root buffer and a delay buffer) and axi_clk 1.1 fF. Sign-off's means keep the
-driver in (284.0 ps for clk and 284.5 ps for axi_clk, run 022), so they put the
-two trees 0.5 ps apart. From the pins, the clk registers come 21.9 ps ahead of
-the axi_clk registers at SS, 8.9 ps ahead at TT and 0.4 ps behind at FF. The SM
+driver in (284.8 ps for clk and 284.5 ps for axi_clk, run 024), so they put the
+two trees 0.3 ps apart. From the pins, the clk registers come 18.2 ps ahead of
+the axi_clk registers at SS, 5.3 ps ahead at TT and 4.2 ps behind at FF. The SM
 should balance the pins against the table, not against sign-off's means.
 
 The specification's 350 ps limit is checked by scripts/check_clocks.tcl on the
-late arrival with the driver in, which is the harder reading: at most 325.7 ps
-on clk and 314.1 ps on axi_clk at SS (run 022). The ten SRAM clock pins hang
+late arrival with the driver in, which is the harder reading: at most 327.1 ps
+on clk and 315.1 ps on axi_clk at SS (run 024). The ten SRAM clock pins hang
 on the clk tree ahead of the registers and are no sinks of the figures above
-(271.7 to 312.1 ps in the same reading, run 022).
+(272.4 to 312.8 ps in the same reading, run 024).
 
 The Liberty models carry each tree as min_clock_tree_path and
 max_clock_tree_path arcs on clk and axi_clk, for both edges: the earliest and
 the latest register of the table. A falling edge comes later through the
-buffers, so at SS the clk arcs read 240.3 to 278.2 ps rising and 250.9 to
-292.7 ps falling. The model check compares every arc with the flat timing of
+buffers, so at SS the clk arcs read 243.4 to 282.5 ps rising and 254.1 to
+297.0 ps falling. The model check compares every arc with the flat timing of
 the routed database on the same definition at SS, TT and FF, within 10 ps. On
-run 022's models every clock-tree arc matches to the 0.1 ps that the check
+run 024's models every clock-tree arc matches to the 0.1 ps that the check
 prints, and the port arcs lie within 1.4 ps. Note that OpenROAD's tree
 builder, with its insertion-delay option, balances a macro pin on the mean of
-the rising and falling max arcs, 285.5 ps for clk at SS, which lies 25.0 ps
+the rising and falling max arcs, 289.8 ps for clk at SS, which lies 25.6 ps
 above the registers' mean rising-edge insertion.
 
 The models of release 1.0 (views/ at f5c7372) carry the model writer's own
 arcs instead. They have no derate and no driver, but an ideal edge at the pin
 and more sinks than the registers (the earliest clk sink at SS is an SRAM clock
-pin, table0.ram/clk). At SS they read 211.3 to 268.4 ps for a rising clk, and
-their min arcs lie up to 18.8 ps below the definition above (5.7 ps at FF), so
-the model check fails them at SS.
+pin, table0.ram/clk). At SS they read 211.3 to 268.4 ps for a rising clk. On
+release 1.0's own layout, with the driver's delay then read as the arrival at
+the nearest load, their min arcs lay up to 18.8 ps below flat timing (5.7 ps at
+FF), so the model check failed them at SS. These release 1.0 figures were not
+measured again.
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,10 +194,10 @@ the same amount. scripts/domain_skew.tcl times those paths on the final
 database in both modes at SS, TT and FF, once as sign-off does and once with
 each pin's driver delay taken out by a negative source latency, so that both
 pins see the clock edge at the same time, as in the table above. On release
-1.2's final database (run 022's ECO layout), with its extracted parasitics, the
+1.2's final database (run 024's ECO layout), with its extracted parasitics, the
 worst slacks are (ps):
 
-.. list-table:: Register paths between the domains, both pins on the edge, 5% OCV
+.. list-table:: Register paths between the domains, both pins on the edge, 5% OCV, run 024
    :header-rows: 1
 
    * - Mode
@@ -201,36 +208,36 @@ worst slacks are (ps):
      - clk to axi_clk, hold
    * - func
      - SS
-     - 492.1
-     - 144.5
-     - 269.3
-     - 52.0
+     - 490.0
+     - 140.2
+     - 261.9
+     - 55.6
    * - func
      - TT
-     - 663.1
-     - 84.0
-     - 329.3
-     - 38.3
+     - 662.9
+     - 80.5
+     - 323.3
+     - 41.9
    * - func
      - FF
-     - 755.2
-     - 46.0
-     - 355.6
-     - 33.7
+     - 754.6
+     - 41.6
+     - 350.6
+     - 37.3
    * - shift
      - SS, TT, FF
-     - 9,492 or more
-     - 50.6 or more
-     - 4,769 or more
-     - 5,030 or more
+     - 9,490 or more
+     - 45.4 or more
+     - 4,762 or more
+     - 5,034 or more
 
 A clock pin that arrives late by some amount takes that much hold from the
 paths into its domain and setup from the paths out of it. So clk may reach its
-pin at most 46.0 ps after axi_clk (hold at FF from regs.level_limit[0] to
-ingest.raw_level[0]), and axi_clk at most 33.7 ps after clk (hold at FF from
+pin at most 41.6 ps after axi_clk (hold at FF from regs.level_limit[0] to
+ingest.raw_level[0]), and axi_clk at most 37.3 ps after clk (hold at FF from
 regs.conservative_rays[31] to regs.s_axi_rdata[31]). As sign-off times them,
-with the BUFx4 on each pin, the two hold slacks at FF are 34.8 and 43.1 ps,
-because that driver takes 10.1 to 12.2 ps on clk and 1.0 to 1.2 ps on axi_clk
+with the BUFx4 on each pin, the two hold slacks at FF are 34.0 and 43.6 ps,
+because that driver takes 7.0 to 8.5 ps on clk and 0.9 to 1.1 ps on axi_clk
 at FF. These bounds replace those of release 1.0's layout (36.9 and 31.3 ps,
 run 013).
 
@@ -239,12 +246,12 @@ its request flop (spare_03_flop_0) into spare_03_flop_1 and
 regs.conservative_seen, and from regs.write_value[2] through the clear terms
 into regs.overflow_seen. They set the worst setup from axi_clk to clk in
 functional mode, and they are the only paths from axi_clk to clk that the shift
-reading finds, with at least 50.6 ps of hold. In shift mode the worst path from
+reading finds, with at least 45.4 ps of hold. In shift mode the worst path from
 clk to axi_clk is the lockup latch's hop in chain 7, with about 5 ns to spare.
 Note that the shift row covers the registers on ungated branches only. With the
 shift constraints, which hold the SE pin of every clock gate at 1, the script's
 timer finds no clock arrival behind a clock gate (10,361 of the 10,946 register
-clock pins that functional mode clocks on run 022's database), while sign-off's
+clock pins that functional mode clocks on run 024's database), while sign-off's
 own shift timing reaches every register. The script runs again on a new layout
 with::
 
@@ -311,7 +318,7 @@ Power
 Signals use M1 to M7. M8 and M9 carry the supply only, and the macro's supply
 pins are its 33 vertical M9 straps (17 VDD, 16 VSS), 1.6 um wide, one every
 6.25 um from x = 4.976 to 204.976 um, each running from 2.151 to 149.049 um in
-y (run 022's abstract, the same as the base's). The SM feeds them from bumps
+y (run 024's abstract, the same as the base's). The SM feeds them from bumps
 that lie directly on them.
 
 Bump map
@@ -343,20 +350,20 @@ The map is the same in R0 and in MY. Mirroring takes x to 209.952 - x, which
 maps each column list onto itself, and y does not change. Each bump lands on an
 M9 strap and an M8 strap of its own net in both placements, which
 scripts/check_bumps.tcl confirms on the final database (make own_check_bumps,
-54 bump and layer pairs in each placement on run 022's ECO layout).
+54 bump and layer pairs in each placement on run 024's ECO layout).
 Sign-off's IR drop run feeds each supply at these points alone.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The figures come from sign-off's report of the ECO in run 022
+The figures come from sign-off's report of the ECO in run 024
 (build/signoff/dmm_eco/report.json), on the bench workload at TT. The SRAM
 part is an estimate, because the SRAM models are typical-only, and sign-off
 adds the specified 1.5 mW for each queue bank and 2.5 mW for each ray table
 (17 mW in all) to what their Liberty models give. The static drop is that
 inside the macro, fed at its bumps alone.
 
-.. list-table:: Power and static IR drop of the release 1.2 layout, run 022
+.. list-table:: Power and static IR drop of the release 1.2 layout, run 024
    :header-rows: 1
 
    * - Figure
@@ -382,13 +389,13 @@ Test
 Scan is full, in eight chains of equal length. scan_in[i] drives the first flop
 of chain i and the last flop drives scan_out[i]. The flow orders the chains
 along the built clock trees, with equal lengths and a single lockup latch. On
-run 022's final database 93.4% of the hops join two flops on one leaf net
+run 024's final database 93.4% of the hops join two flops on one leaf net
 (10,209 of 10,927). While shifting, scan_en is 1 and both clocks run at 10 ns
 from the tester, in phase. scan_en = 1 also holds the test enable of every
 clock gate high, so every flop is clocked. In functional mode scan_en must be
 0.
 
-.. list-table:: Scan chains of the release 1.2 layout, run 022
+.. list-table:: Scan chains of the release 1.2 layout, run 024
    :header-rows: 1
 
    * - Chains
@@ -444,14 +451,15 @@ Known weaknesses
 ----------------
 
 The trees were balanced with the BUFx4 on each pin, as sign-off times them.
-From the pins, the clk registers come 21.9 ps ahead of the axi_clk registers at
-SS (run 022), past the macro's own 20 ps limit for the two roots, because the
-clk pin carries 12.1 fF and axi_clk 1.1 fF. That limit is checked with the
-driver in, where the two means lie 0.5 ps apart.
+From the pins, the clk registers come 18.2 ps ahead of the axi_clk registers at
+SS (run 024), close to the macro's own 20 ps limit for the two roots, because
+the clk pin carries 12.3 fF and axi_clk 1.1 fF. That limit is checked with the
+driver in and on the late arrival, where the two means lie 1.3 ps apart
+(run 024).
 
-Hold at FF is the thin margin, +5.8 ps from project.row_fields[163] to
-ray_stage.slot[3].stored[163], and setup at SS is +24.9 ps (run 022). The
-worst hold on an SRAM input is +12.1 ps (bank[2].queue_a.ram, write data),
+Hold at FF is the thin margin, +6.5 ps from project.row_fields[12] to
+ray_stage.slot[3].stored[12], and setup at SS is +26.7 ps (run 024). The
+worst hold on an SRAM input is +13.8 ps at FF (bank[2].queue_a.ram, write data),
 which rests on the derated typical model.
 
 For the design review's own far ray, which starts from o_h = 1e6 and 20,000

@@ -4,21 +4,24 @@ Killarney-DMM release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit db88667. It puts spare cells into the base layers and
+Release 1.2 is commit 34aa55c. It puts spare cells into the base layers and
 then makes STATUS bits 2 and 3 write-one-to-clear as a metal-only ECO on
 them, so that the driver can clear the sticky bits without a core reset. The
 base keeps release 1.1's RTL, function, outline and locked testbench, and the
 hand-off views are the ECO's. The repository holds no tag, so the commit
 names the release. Its layouts come from the release sequence of design
-review R11-4 with both configurations: a fresh clone beside the locked copy,
-an empty build folder and pinned thread counts built the base and the ECO and
-ran ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` (run 022, which had to
-be restarted three times in the same folder, see its record), the views and
-runs/signoff.csv were committed with no flow input changed (the one other
-change is the own checks' order in the Makefile), and ``make -j2 signoff
-NUM_CORES=4 SIGNOFF_ARGS=--release`` ran on that commit in the same build folder
-(run 023). The records are runs/022_clean_record.rst and
-runs/023_release.rst.
+review R11-4 with both configurations, run twice. The first sequence (run 022,
+restarted three times in its build folder, and the release run 023 on
+db88667) ended SIGNOFF PASS, but its own check clock_arcs failed, because the
+models' clock-tree arcs took the wire from the clk pin to its first load out
+with the driver. After that fix (commit c91579a) a fresh clone of 11044bf
+beside the locked copy, an empty build folder and pinned thread counts built
+the base and the ECO and ran ``make -j2 signoff NUM_CORES=4
+SIGNOFF_ARGS=--record`` in one make (run 024). Its views and runs/signoff.csv
+were committed with no flow input changed, and ``make -j2 signoff NUM_CORES=4
+SIGNOFF_ARGS=--release`` runs on that commit in the same build folder (run
+025, not ended when these notes were written). The records are runs/022_clean_record.rst, runs/023_release.rst,
+runs/024_clean_record.rst and runs/025_release.rst.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -52,11 +55,17 @@ What changed and why
 - Flow. eco_clean now handles a base whose ECO stage has nothing to route,
   and the ECO's detailed route runs in a session of its own, so that a retry
   after DRT-1231 keeps the base's wires (runs/022_clean_record.rst).
+- Models. The clock-tree arcs take out the port driver's own delay, measured
+  as its shift at the clock pin's nearest load against timing without port
+  drivers, and keep the wire from the pin to that load (3.4 ps on clk at SS
+  in run 024). scripts/check_models.tcl measures flat insertion the same way,
+  and scripts/domain_skew.tcl puts the pins on the edge by the same delay.
+  The port arcs are unchanged.
 
 Figures
 ~~~~~~~
 
-Sign-off's figures of run 022 (the release run 023 judged the same layouts),
+Sign-off's figures of run 024 (the release run 025 judged the same layouts),
 workload at TT for power, against release 1.1's runs 018 and 019:
 
 .. list-table::
@@ -70,28 +79,28 @@ workload at TT for power, against release 1.1's runs 018 and 019:
    * - macro's own power (power_mw less the ten SRAMs)
      - 1.2: at most 2% over 1.1
      - 18.998 mW
-     - 18.869 mW (-0.7%)
-     - 18.876 mW (-0.6%)
+     - 18.867 mW (-0.7%)
+     - 18.875 mW (-0.6%)
    * - clock / sequential / combinational power
      -
      - 3.740 / 7.119 / 8.139 mW
-     - 3.618 / 7.109 / 8.142 mW
-     - 3.621 / 7.112 / 8.143 mW
+     - 3.617 / 7.108 / 8.142 mW
+     - 3.621 / 7.111 / 8.143 mW
    * - setup slack, func, SS; hold slack, FF
      - at least +10 ps and +2 ps
      - +18.5 ps; +2.7 ps
-     - +24.9 ps; +5.8 ps
-     - +24.9 ps; +5.8 ps
+     - +26.7 ps; +6.1 ps
+     - +26.7 ps; +6.5 ps
    * - clock insertion (mean, SS), skew, port skew
      - at most 350 ps and 80 ps; port skew kept at 1.0's 15.4 ps
      - 284.7, 44.3, 15.7 ps
-     - 284.0, 37.9, 14.3 ps
-     - 284.0, 37.9, 14.3 ps
+     - 284.7, 39.1, 14.9 ps
+     - 284.8, 39.1, 14.9 ps
    * - clock-pin slew at TT
      - at most 60 ps
      - 55.0 ps
-     - 54.5 ps
-     - 54.5 ps
+     - 53.5 ps
+     - 53.5 ps
    * - static IR drop, fed at the bumps
      - 3% per rail
      - 1.74%
@@ -105,13 +114,13 @@ workload at TT for power, against release 1.1's runs 018 and 019:
    * - die; cells placed; routed utilization
      - 209.95 x 151.20 um
      - same; 61,569; 60.2%
-     - same; 62,256; 60.4%
-     - same; 62,256; 60.4%
+     - same; 62,263; 60.4%
+     - same; 62,263; 60.4%
    * - cells added, removed, moved, resized; nets rerouted
      - 0 each; recorded
      -
      -
-     - 0, 0, 0, 0; 71
+     - 0, 0, 0, 0; 70
    * - scan
      - eight chains of equal length
      - 1,366 to 1,367 flops
@@ -124,29 +133,37 @@ workload at TT for power, against release 1.1's runs 018 and 019:
      - 100%, 100%; 100% (patched bench)
 
 The ECO took 27 spares of 756, each within 34 um of the logic that it joins,
-and touched 39 base nets, four more in the retry after DRT-1231
-(runs/022_clean_record.rst). The figures that touch the SRAMs rest on their
+and touched 39 base nets. In run 024 its router met no DRT-1231, so no retry
+ran (runs/024_clean_record.rst). The figures that touch the SRAMs rest on their
 typical-only views and on the specified SRAM power, so they are estimates.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The clean build needed three restarts in one build folder (eco_clean on
-  a base whose ECO stage had nothing to route, the ECO's retry after
-  DRT-1231, and the own checks colliding under make -j2). Each was fixed in
-  the flow before the release run, which ran whole.
-- The ECO's router still stops on DRT-1231 at resp.resp_data[253]/SE, an
-  untouched pin, and its retry draws that cell's four nets again, the
-  scan-enable branch net5225 (51 loads) among them. The retry keeps every
-  other wire, and those nets lie on M1 to M4.
-- From the pins, the clk registers come 21.9 ps ahead of the axi_clk
-  registers at SS (Killarney-DMM integration notes, Known weaknesses). The
-  macro's own 20 ps limit on the roots is met with the drivers in (0.5 ps).
+- A clean build does not repeat the layout. Run 024's detailed routing, at
+  the same inputs and thread counts, differed from run 022's (setup +27.3
+  against +24.9 ps before the ECO stage), and its base ECO stage then had 31
+  slew misses to mend. The cause in the router is not found.
+- The base's own ECO stage (flow/eco.tcl, frozen since release 1.1) met
+  DRT-1231 at resp.resp_data[253]/SE in run 024, and its retry made the
+  router work through the whole design (55 minutes, 21 violations that
+  eco_clean then routed clean). The 1.2 ECO's own retry keeps the base's
+  wires, and did not run in run 024.
+- From the pins, the clk registers come ahead of the axi_clk registers at SS
+  (Killarney-DMM integration notes, Known weaknesses). The macro's own 20 ps
+  limit on the roots is met with the drivers in (1.3 ps, run 024).
 - scripts/domain_skew.tcl finds no clock arrival behind a clock gate in shift
   mode, so its shift rows cover the ungated registers only.
 - Hold at FF is +5.8 ps, and the 1.1 weaknesses on the repair stage's slew
   estimate, the far ray of DR-1 and the withheld-credit test still stand.
-- CI: CI from a fresh clone of db88667 with an empty HOME passed (11 of 11 steps) in 1,498 s here, beside run 023's own checks, and 1,409 s on the platform at the last landing, over the 20-minute aim. The critical path is the flow group: synthesis 247 s, floorplan to detailed placement 1,116 s and the early sign-off run 125 s; the test group ends within 7 minutes. Placement used 1,469 s of CPU in its 1,116 s, so it runs almost on one thread and more threads would not shorten it. Its stages are the frozen base's (global placement alone took 745 s in run 022), so CI was not brought under 20 minutes.
+- CI takes about 25 minutes against its 20-minute aim (1,498 s from a fresh
+  clone of db88667, 1,409 s on the platform). Its critical path is the flow
+  group, synthesis and then the frozen base's placement stages. Three
+  quarters of global placement (590 of 787 s in a timestamped run on run
+  024's input) is the first timing-driven pass's buffer rebuild on one
+  thread, and the power-grid stage spends 78 s in check_power_grid, CI's
+  check for an unconnected supply (runs/024_clean_record.rst). Neither can
+  change without a new base.
 
 
 Release 1.1

@@ -14,7 +14,10 @@ SIGNOFF_ARGS=--record`` in one make. Synthesis and placement ran on four
 threads, the back end and the ECO on eight. signoff/pending held the two
 rebuilt rows (the views differ from run 022's) and the project's own rows.
 
-@@RESULT@@
+The make went through without a stop in 18,214 s (5.1 hours) and ended with
+exit 0: both sign-offs left only their rebuilt checks open, the own checks
+passed 9 of 9 on the ECO's layout, every bad input failed its check, and the
+scan and floorplan checks passed on the base.
 
 Base
 ----
@@ -145,7 +148,55 @@ sign-off's figures back to 0.1 uW: clock buffers 3.549 mW in the base and
 3.552 mW in the ECO, registers 7.108 and 7.111 mW, hold cells 0.178 mW,
 placement and repair buffers 1.496 mW, unused spares 0.000 mW.
 
-@@OWN@@
+Own checks
+----------
+
+On the ECO's layout, 9 of 9 passed::
+
+    PASS equal_lengths    1366 to 1367 flops
+    PASS all_flops        10935 of 10935 scan flops in the chains, 81 unused spares left out
+    PASS clk_insertion      min 285.6 mean 307.4 max 327.1 ps over 10880 registers (limit 350 ps)
+    PASS root_balance       clk mean +1.3 ps from axi_clk's (limit 20 ps)
+    PASS slvt_share        10.86% of 62263 cells (limit 35%): LVT 4293, RVT 51210, SLVT 6760
+    PASS model_ss  2380 arcs on 595 ports, largest difference -1.4 ps at s_axi_wdata[3] setup axi_clk/rise fall (limit 10 ps)
+    PASS clock_tree_ss 16 clock-tree arcs, largest difference +0.0 ps at clk max_clock_tree_path fall late (limit 10 ps)
+    PASS arcs_ss 8 rising clock-tree arcs, largest difference +0.000 ps at axi_clk max_clock_tree_path in dmm_top_ss.lib (limit 2.7 ps)
+    PASS arcs_tt 8 rising clock-tree arcs, largest difference -0.000 ps at axi_clk min_clock_tree_path in dmm_top_tt.lib (limit 2.7 ps)
+    PASS arcs_ff 8 rising clock-tree arcs, largest difference -0.000 ps at axi_clk max_clock_tree_path in dmm_top_ff.lib (limit 2.7 ps)
+
+clock_arcs against sign-off's own arrival (report.json) less the driver::
+
+    INFO arcs_ss clk: sign-off 284.771 ps mean of 10880 registers, 264.022 to 303.119; driver 20.598 ps at delaybuf_46_clk/A (wire from the pin 3.418, whole tree 27.697); less the driver 264.173 mean, 243.424 to 282.521
+    INFO arcs_ss clk: dmm_top_ss.lib arcs 243.424 to 282.521 ps, differences +0.000 / -0.000 ps
+    INFO arcs_tt clk: dmm_top_tt.lib arcs 184.786 to 214.359 ps, differences -0.000 / -0.000 ps
+    INFO arcs_ff clk: dmm_top_ff.lib arcs 150.528 to 181.369 ps, differences +0.000 / +0.000 ps
+    INFO arcs_ss axi_clk: dmm_top_ss.lib arcs 279.566 to 291.746 ps, differences -0.000 / +0.000 ps
+
+.. list-table:: Clock-tree arcs against sign-off's arrival less the driver, largest difference
+   :header-rows: 1
+
+   * - Corner
+     - Run 023 (driver and pin wire out)
+     - Run 024 (driver out)
+   * - SS
+     - -3.333 ps
+     - 0.000 ps
+   * - TT
+     - -3.407 ps
+     - 0.000 ps
+   * - FF
+     - -3.517 ps
+     - 0.000 ps
+
+The two measures now share one definition, so they agree to the printed
+digit. The check still compares independent figures, sign-off's own register
+arrivals against the models' arcs. The port arcs are unchanged and agree with
+flat timing within 1.4 ps.
+
+Every bad input failed its check on its own item (own_checks_bad, 14 of 14,
+check_vt_share's all_slvt among them at 100% SLVT), and on the base
+scan_shift passed (10,932 of 10,932 flops, 84 unused spares left out), the
+floorplan check passed, and each of its four bad copies failed.
 
 Global placement's time
 -----------------------

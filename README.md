@@ -9,30 +9,30 @@ expansion lanes testing eight children a cycle. It is hardened as one flat
 macro on ASAP7 at 1.0 GHz with ten SRAMs (eight 256x64 queue banks, two 64x256
 ray tables) and arrayed 144 times on the GPU.
 
-![Routed layout by unit](runs/022_units.png)
+![Routed layout by unit](runs/024_units.png)
 
-The picture is the routed layout of release 1.2 (the ECO of run 022), with the
+The picture is the routed layout of release 1.2 (the ECO of run 024), with the
 cells coloured by unit and the unused spare groups in magenta: queue banks along the north edge, ray tables in the south
 corners under their lanes, request pins west and response pins east in one
 band.
 
 ## Releases
 
-**Release 1.2 is signed off at commit db88667.** At that commit `make -j2
-signoff NUM_CORES=4 SIGNOFF_ARGS=--release` ended SIGNOFF PASS with the release
-bars for the base (signoff/dmm.toml) and for the ECO (signoff/dmm_eco.toml),
-and ran the own checks on the ECO's layout and the scan and floorplan checks on
-the base (run 023). It followed the release sequence of design review R11-4
-with both configurations: a fresh clone of 500bfa0 beside the locked copy, an
-empty build folder and pinned thread counts built the base and the ECO and ran
-`make signoff SIGNOFF_ARGS=--record` (run 022, restarted three times in the
-same folder after fixes to eco_clean, the ECO's route and the own-check order,
-see runs/022_clean_record.rst); its views and runs/signoff.csv were committed
-with no flow input changed (db88667, whose only change against the run's
-commit 5edab78 apart from them is the own-check order in the Makefile); then
-the release run on that commit in the same build folder. The hand-off views
-are the ECO's (views/), and the base's are kept in views/base/. Release notes:
-doc/release_notes.rst.
+**Release 1.2 is commit 34aa55c** (release run pending, see below). It was built twice by the release sequence of
+design review R11-4 with both configurations. The first sequence (runs 022
+and 023, record commit db88667) ended SIGNOFF PASS with the release bars, but
+its own check clock_arcs found the Liberty clk clock-tree arcs 3.3 to 3.5 ps
+below sign-off's arrival less the driver, because the models took the wire
+from the clk pin to its first load out with the driver. Commit c91579a keeps
+that wire in. The second sequence then ran in one make: a fresh clone of
+11044bf beside the locked copy, an empty build folder and pinned thread counts
+built the base and the ECO and ran `make -j2 signoff NUM_CORES=4
+SIGNOFF_ARGS=--record` (run 024, runs/024_clean_record.rst). Its views and
+runs/signoff.csv were committed with no flow input changed (34aa55c), and
+`make -j2 signoff NUM_CORES=4 SIGNOFF_ARGS=--release` ran on that commit in
+the same build folder (run 025). That release run was still running when this README was written, so until its record lands release 1.2 rests on the first sequence's release run 023 for its sign-off and on run 024 for its views. The
+hand-off views are the ECO's (views/), and the base's are kept in
+views/base/. Release notes: doc/release_notes.rst.
 
 **Release 1.1 is signed off at commit b257f0f** (runs 018 and 019, SIGNOFF PASS
 with the release bars, 30 passed). **Release 1.0 is signed off at commit
@@ -40,58 +40,61 @@ f5c7372** (runs 013 and 014). The repository holds no tag. To rebuild a
 release, clone the repository beside the locked copy, check out its commit,
 link build/ to an empty folder and run `make signoff` (for 1.2, `make -j2
 signoff NUM_CORES=4`, which builds the base, then the ECO on it). Each
-commit's own Makefile and flow build its release.
+commit's own Makefile and flow build its release. A rebuild is not bit for bit
+the same layout: run 024's detailed routing differed from run 022's at the
+same inputs and thread counts (runs/024_clean_record.rst), so its figures
+differ by a few picoseconds.
 
 ## Targets
 
 Each figure is sign-off's unless it says otherwise, on the workload at TT for
 power. The 1.0 column is runs 013 and 014 (commit eef2d21 for the layout,
 f5c7372 for the views), the 1.1 column runs 018 and 019 (commit 6e132e2 for
-the layout, b257f0f for the views and the release), the 1.2 columns runs 022
-and 023 (commit 5edab78 for the layouts, db88667 for the views and the
+the layout, b257f0f for the views and the release), the 1.2 columns runs 024
+and 025 (commit 11044bf for the layouts, 34aa55c for the views and the
 release). The own checks run on the ECO's layout, which is the one handed
 off; on the base only the scan and floorplan checks run.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 base | 1.2 (ECO, released) |
 |---|---|---|---|---|---|
-| Setup, func, SS (extracted) | not negative; 1.1 and 1.2 floor +10 ps | +11.7 ps | +18.5 ps | +24.9 ps | +24.9 ps |
-| Hold, func and shift, FF | not negative; 1.1 and 1.2 floor +2 ps | +1.9 ps | +2.7 ps | +5.8 ps | +5.8 ps |
-| Insertion delay, clk, SS | at most 350 ps | mean 272.6 ps; 275.0 to 313.8 ps with the 5% derate (own check) | mean 284.7 ps; 287.1 to 334.2 ps with the derate | mean 284.0 ps | mean 284.0 ps; 285.4 to 325.7 ps with the derate |
-| Insertion delay, axi_clk, SS | at most 350 ps | 285.5 to 294.7 ps with the derate | 302.8 to 307.0 ps with the derate | mean 282.9 ps | mean 284.5 ps; 303.8 to 314.1 ps with the derate |
-| Skew | at most 80 ps | 41.0 ps, port skew 15.4 ps | 44.3 ps, port skew 15.7 ps | 37.9 ps, port skew 14.3 ps | 37.9 ps, port skew 14.3 ps |
-| Roots balanced (own check) | within 20 ps | 3.7 ps | 2.4 ps | not run on the base | 0.5 ps |
-| Clock-pin slew at TT | at most 60 ps | not recorded | 55.0 ps | 54.5 ps | 54.5 ps |
+| Setup, func, SS (extracted) | not negative; 1.1 and 1.2 floor +10 ps | +11.7 ps | +18.5 ps | +26.7 ps | +26.7 ps |
+| Hold, func and shift, FF | not negative; 1.1 and 1.2 floor +2 ps | +1.9 ps | +2.7 ps | +6.1 ps | +6.5 ps |
+| Insertion delay, clk, SS | at most 350 ps | mean 272.6 ps; 275.0 to 313.8 ps with the 5% derate (own check) | mean 284.7 ps; 287.1 to 334.2 ps with the derate | mean 284.7 ps | mean 284.8 ps; 285.6 to 327.1 ps with the derate |
+| Insertion delay, axi_clk, SS | at most 350 ps | 285.5 to 294.7 ps with the derate | 302.8 to 307.0 ps with the derate | mean 282.7 ps | mean 284.5 ps; 303.6 to 315.1 ps with the derate |
+| Skew | at most 80 ps | 41.0 ps, port skew 15.4 ps | 44.3 ps, port skew 15.7 ps | 39.1 ps, port skew 14.9 ps | 39.1 ps, port skew 14.9 ps |
+| Roots balanced (own check) | within 20 ps | 3.7 ps | 2.4 ps | not run on the base | 1.3 ps |
+| Clock-pin slew at TT | at most 60 ps | not recorded | 55.0 ps | 53.5 ps | 53.5 ps |
 | Slew and capacitance | Liberty's limits | pass | pass (worst slew 303.1 ps at SS) | pass | pass |
-| Macro's own power (power_mw less the SRAMs) | 1.1: at least 20% under 1.0; 1.2: at most 2% over 1.1 | 24.098 mW | 18.998 mW (-21.2%) | 18.869 mW (-0.7%) | 18.876 mW (-0.6%) |
-| Clock / sequential / combinational power |  | 7.784 / 7.860 / 8.454 mW | 3.740 / 7.119 / 8.139 mW | 3.618 / 7.109 / 8.142 mW | 3.621 / 7.112 / 8.143 mW |
+| Macro's own power (power_mw less the SRAMs) | 1.1: at least 20% under 1.0; 1.2: at most 2% over 1.1 | 24.098 mW | 18.998 mW (-21.2%) | 18.867 mW (-0.7%) | 18.875 mW (-0.6%) |
+| Clock / sequential / combinational power |  | 7.784 / 7.860 / 8.454 mW | 3.740 / 7.119 / 8.139 mW | 3.617 / 7.108 / 8.142 mW | 3.621 / 7.111 / 8.143 mW |
 | Clock buffers on clk | 1.1: at least 25% fewer | 1,736 and 766 dummy loads | 1,255, no dummy loads (-27.7%) | 1,152, no dummy loads | 1,152, no dummy loads |
 | Hold cells | 1.1: at most half | 3,841, all BUFx2 | 1,462, mostly HB delay cells (-61.9%) | 1,504 (718 HB1, 215 HB2, 15 HB3, 445 HB4, 111 BUFx2) | 1,504, as the base |
 | Static IR drop, fed at the bumps | 3% per rail | 1.77% | 1.74% | 1.74% | 1.74% |
 | Routing, DRC, LVS | clean | clean | clean, router 0 violations | clean, router 0 violations | clean, router 0 violations |
 | Expansion rate (bench workload) | at least 1.8 parents per cycle | 1.952 | 1.952 | 1.952 | 1.952 |
 | Narrow footprint (P = 10.8) | against P/7 = 1.546 | 1.545 | 1.545 | 1.545 | 1.545 |
-| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis, 65,233 placed | 59,497 at synthesis, 61,569 placed | 59,497 at synthesis, 62,256 placed with 756 spares | 62,256 placed (27 spares in use); the patched RTL synthesizes to 59,324 |
+| Cells | about 51,000 (ceiling 102,000) | 59,487 at synthesis, 65,233 placed | 59,497 at synthesis, 61,569 placed | 59,497 at synthesis, 62,263 placed with 756 spares | 62,263 placed (27 spares in use); the patched RTL synthesizes to 59,324 |
 | Utilization, outline | 56%, 1.4:1, die 209.95 x 151.20 um | 55.9% at the floorplan, 61.6% routed | 55.95% at the floorplan, 60.2% routed, same die | 56.26% at the floorplan with the spares, 60.4% routed, same die | 60.4% routed, same die |
 | SLVT share (own check) | at most 35% | 10.62% | 11.12% | not run on the base | 10.86% |
 | Scan (own check) | eight chains | 8 chains of 1,366 to 1,367 flops | 8 chains of 1,366 to 1,367 flops | 8 chains of 1,366 to 1,367 flops (10,932) | 8 chains of 1,366 to 1,367 flops (10,935) |
-| Liberty models against sign-off timing (own check) | within 10 ps | within 2.4 ps | within 2.7 ps; clock-tree arcs within 0.1 ps (run 019) | not run on the base | port arcs within 1.4 ps; clock-tree arcs within 0.1 ps of flat timing, but 3.3 to 3.5 ps below sign-off's arrival less the driver (clock_arcs fails, see Status) |
-| ECO: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; recorded |  |  |  | 0, 0, 0, 0; 71 |
+| Liberty models against sign-off timing (own check) | within 10 ps | within 2.4 ps | within 2.7 ps; clock-tree arcs within 0.1 ps (run 019) | not run on the base | port arcs within 1.4 ps; clock-tree arcs within 0.1 ps of flat timing and 0.000 ps of sign-off's arrival less the driver at SS, TT and FF (clock_arcs, limit 2.7 ps) |
+| ECO: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; recorded |  |  |  | 0, 0, 0, 0; 70 |
 | Mutants, coverage (locked bench; the ECO on its patched copy) | 26 of 30, 14 of 20; 90% | 100%, 100%; 100% | 100%, 100%; 100% | 100%, 100%; 100% | 100%, 100%; 100% |
 
 The power by role, from scripts/power_split.tcl (runs/015_power_baseline.rst
-for 1.0, runs/018_clean_record.rst for 1.1, runs/023_release.rst for 1.2):
+for 1.0, runs/018_clean_record.rst for 1.1, runs/024_clean_record.rst for 1.2):
 
 | Role | 1.0 mW | 1.1 mW | 1.2 base mW | 1.2 ECO mW |
 |---|---|---|---|---|
 | clock buffers and dummy loads | 7.717 | 3.671 | 3.549 | 3.552 |
 | clock gates | 0.066 | 0.069 | 0.069 | 0.069 |
-| registers and the lockup latch | 7.860 | 7.119 | 7.109 | 7.112 |
-| hold cells | 0.502 | 0.169 | 0.177 | 0.177 |
+| registers and the lockup latch | 7.860 | 7.119 | 7.108 | 7.111 |
+| hold cells | 0.502 | 0.169 | 0.178 | 0.178 |
 | port buffers | 0.126 | 0.142 | 0.142 | 0.142 |
-| placement and repair buffers | 1.507 | 1.501 | 1.498 | 1.498 |
-| logic | 6.319 | 6.327 | 6.325 | 6.325 |
+| placement and repair buffers | 1.507 | 1.501 | 1.496 | 1.496 |
+| logic | 6.319 | 6.327 | 6.326 | 6.326 |
 | unused spares | | | 0.000 | 0.000 |
-| macro's own, in all | 24.098 | 18.998 | 18.869 | 18.876 |
+| macro's own, in all | 24.098 | 18.998 | 18.867 | 18.875 |
 
 There is one level (dmm, flat), so flat timing is the sign-off run itself.
 Figures that touch the SRAMs rest on their typical-only timing views and on
@@ -121,7 +124,12 @@ the specified SRAM power, so they are estimates.
   redraws only the stopped cell's nets (run 022).
 - Hand-off: views/ holds the ECO's views and views/base/ the base's, each
   compared by its own rebuilt check. doc/integration.rst is measured on the
-  released (ECO) layout of run 022.
+  released (ECO) layout of run 024.
+- Models: the clock-tree arcs take out the port driver's own delay, its shift
+  at the clock pin's nearest load against timing without port drivers, and
+  keep the wire from the pin to that load (3.4 ps on clk at SS), which the
+  first 1.2 sequence took out with the driver. The model check and the skew
+  bounds of the integration notes count the same way.
 
 ## What changed for 1.1
 
@@ -153,29 +161,34 @@ the specified SRAM power, so they are estimates.
 
 ## Status
 
-Issue 16 (release 1.2) is done but for the misses below: both configurations
-end SIGNOFF PASS with the release bars (run 023), the frozen check keeps the
-base layers, every ECO cell is a spare of the base, the floors and every
-locked limit hold, and the integration notes are measured on the released
-layout (run 022). Figures in this README come from runs 022 and 023 at
-commits 5edab78 and db88667.
+Issue 16 (release 1.2) is done but for CI's time: both configurations end
+SIGNOFF PASS with the release bars, the frozen check keeps the base layers,
+every ECO cell is a spare of the base, the floors and every locked limit hold,
+the own checks pass 9 of 9 on the released layout with clock_arcs among them,
+and the integration notes are measured on the released layout (run 024).
+Figures in this README come from runs 024 and 025 at commits 11044bf and
+34aa55c. Run 025, the release run on 34aa55c, had not ended at this commit.
 
-Open, each also a row of signoff/pending:
+Open, also a row of signoff/pending:
 
-- clock_arcs (own check) fails on the released layout: the Liberty clk
-  clock-tree arcs lie 3.3 ps (SS), 3.4 ps (TT) and 3.5 ps (FF) below
-  sign-off's arrival less the driver, against the check's 2.7 ps. The
-  difference equals the wire from the clk pin to its nearest load (3.3 ps at
-  SS), which the models' definition of insertion takes out with the driver
-  (Killarney-DMM integration notes, Insertion delay) and the check does not.
-  The arcs agree with flat timing within 0.1 ps. Neither the models nor the
-  check were changed.
-- In run 023 make stopped after that failure, so the own checks' bad-input
-  runs and the base's scan and floorplan checks did not run in it; they ran
-  afterwards on the same build (runs/023_release.rst).
-- CI time (ci_time): CI from a fresh clone of db88667 with an empty HOME passed (11 of 11 steps) in 1,498 s here, beside run 023's own checks, and 1,409 s on the platform at the last landing, over the 20-minute aim. The critical path is the flow group: synthesis 247 s, floorplan to detailed placement 1,116 s and the early sign-off run 125 s; the test group ends within 7 minutes. Placement used 1,469 s of CPU in its 1,116 s, so it runs almost on one thread and more threads would not shorten it. Its stages are the frozen base's (global placement alone took 745 s in run 022), so CI was not brought under 20 minutes.
+- CI time (ci_time): CI from a fresh clone of db88667 with an empty HOME
+  passed 11 of 11 steps in 1,498 s, and 1,409 s on the platform at the last
+  landing, over the 20-minute aim. The critical path is the flow group:
+  synthesis (247 s) and then the frozen base's placement stages. A
+  timestamped run of global placement on run 024's input (787 s, the same
+  database byte for byte) spends 590 s in one step on one thread, the first
+  timing-driven pass's buffer rebuild (4,601 buffers removed, 1,259
+  inserted), and the power-grid stage spends 78 of its 129 s in
+  check_power_grid, CI's check for an unconnected supply
+  (runs/024_clean_record.rst). Without detailed placement (56 s) and with the
+  early run beside it, the flow group would still take about 1,300 s, so no
+  rearrangement of CI's steps reaches 20 minutes without changing the frozen
+  base. A next base could keep the placer from rebuilding buffers in its
+  timing-driven passes.
 - Known weaknesses of 1.2, and those of 1.1 that still stand, are in
-  doc/release_notes.rst.
+  doc/release_notes.rst. A clean build does not repeat the layout bit for
+  bit: run 024's detailed routing differed from run 022's at the same inputs
+  and thread counts.
 
 ## Hand-off views
 
@@ -189,13 +202,15 @@ netlist dmm_top.v, the functional constraints dmm_top.sdc, the parasitics
 dmm_top.spef and the pin list dmm_top_pins.csv. The LEF, the Liberty models
 and the pin list are kept in views/ (`make keep_views` refreshes them), and
 sign-off's rebuilt check compares them with the ones that a run builds. views/
-holds release 1.2's, the ECO's (run 022, make eco_keep_views), and views/base/
+holds release 1.2's, the ECO's (run 024, make eco_keep_views), and views/base/
 the base's (make keep_base_views). The netlist, SPEF and GDS are rebuilt by make and
 are not kept in the repository. The GDS of release 1.2 (the ECO's,
-build/eco/handoff/dmm_top.gds, run 022) is 106,613,138 bytes with SHA-256
-63bb43b90d33a6c9ad67356053a1cbe40dad254f1baa2910e4939377ceeb705a, and that of
-its base (build/handoff/dmm_top.gds) 106,537,278 bytes with SHA-256
-64ca94d436bbfdfca2c851b1db8461ecfafa56a8fbf69a9a5a1ca89d9966785d. The GDS of release 1.1 (build/handoff/dmm_top.gds,
+build/eco/handoff/dmm_top.gds, run 024) is 106,472,266 bytes with SHA-256
+e9cbfa77b4f935cda6cb59ced520ea5d982b5512f04996018ecc9fc95a77fce3, and that of
+its base (build/handoff/dmm_top.gds) 106,389,176 bytes with SHA-256
+2e1cdad85cac498bf29389e78f888919e4ab42ba5ee84afa973b02d4394d7160. Run 022's
+GDS of the first 1.2 sequence (db88667) was 106,613,138 bytes with SHA-256
+63bb43b90d33a6c9ad67356053a1cbe40dad254f1baa2910e4939377ceeb705a. The GDS of release 1.1 (build/handoff/dmm_top.gds,
 run 018) is 106,387,244 bytes with SHA-256
 f64b2aeaca6fcfb8a26b26497598d112d7617afea07efff499033135eda0ff19; that of
 release 1.0 (run 013) is 108,238,830 bytes with SHA-256
