@@ -291,24 +291,8 @@ if {[info exists env(DMM_MODEL_ROLE)] && $env(DMM_MODEL_ROLE) eq "bare"} {
     load_stage $env(DMM_DATABASE)
     read_spef -corner [dict get $corner_names $corner] $views/dmm_top.spef
     set ::clock_tree_built 1
-    set copies $work/bare_sdc_$corner
-    file mkdir $copies
-    set removed 0
-    foreach file [glob $root/constraints/*.sdc] {
-        set source [open $file]
-        set lines {}
-        foreach line [split [read $source] \n] {
-            if {[string match set_driving_cell* [string trim $line]]} { incr removed; continue }
-            lappend lines $line
-        }
-        close $source
-        set copy [open $copies/[file tail $file] w]
-        puts -nonewline $copy [join $lines \n]
-        close $copy
-    }
-    if {!$removed} { error "no set_driving_cell in $root/constraints" }
-    read_sdc $copies/dmm_func.sdc
-    set_propagated_clock [all_clocks]
+    source $root/scripts/bare_constraints.tcl
+    read_bare_constraints $root $work/bare_sdc_$corner
     set out [open $work/bare_$corner.txt w]
     dict for {name edges} [clock_load_arrivals] {
         dict for {rf loads} $edges {

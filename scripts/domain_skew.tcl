@@ -12,24 +12,8 @@ if {[info exists env(DMM_SKEW_MODE)] && $env(DMM_SKEW_MODE) eq "bare"} {
     load_stage $env(DMM_DATABASE)
     read_spef -corner [dict get $corner_names $corner] $env(DMM_SPEF)
     set ::clock_tree_built 1
-    set copies $work/bare_sdc_$corner
-    file mkdir $copies
-    set removed 0
-    foreach file [glob $root/constraints/*.sdc] {
-        set source [open $file]
-        set lines {}
-        foreach line [split [read $source] \n] {
-            if {[string match set_driving_cell* [string trim $line]]} { incr removed; continue }
-            lappend lines $line
-        }
-        close $source
-        set copy [open $copies/[file tail $file] w]
-        puts -nonewline $copy [join $lines \n]
-        close $copy
-    }
-    if {!$removed} { error "no set_driving_cell in $root/constraints" }
-    read_sdc $copies/dmm_func.sdc
-    set_propagated_clock [all_clocks]
+    source $root/scripts/bare_constraints.tcl
+    read_bare_constraints $root $work/bare_sdc_$corner
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
     set out [open $work/bare_$corner.txt w]
