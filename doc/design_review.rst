@@ -233,7 +233,7 @@ assertions in the RTL, and sign-off runs.
        regs.write_value[2], clear_armed that of regs.conservative_seen
        (eco/status_clear.tcl).
      - equivalence and gate simulation of the ECO's netlist against the
-       patched RTL (signoff/dmm_eco.toml); runs 020, 022 and 023
+       patched RTL (signoff/dmm_eco.toml); runs 020, 022, 023, 024 and 025
    * - R12-4
      - The 1.2 views are the ECO's (s_axi_wdata[3] gains a load and arcs), so
        one views folder fails the base's rebuilt check, and one build folder
@@ -243,7 +243,7 @@ assertions in the RTL, and sign-off runs.
        the ECO's go to views/ from build/eco/handoff, each with its own
        [[rebuilt]] entries.
      - rebuilt in the base's and the ECO's sign-off runs, 9 of 9 items
-       each in the release run 023
+       each in the release runs 023 and 025
    * - R12-5
      - The scan checks count every scan flop against the chained ones, so
        unchained SDFH spares fail them; plain flops as spares would pass the
@@ -259,7 +259,7 @@ assertions in the RTL, and sign-off runs.
      - scan_shift and check_floorplan on the base and the ECO, each failing
        on a bad input with a clocked, unchained spare (own_checks_bad,
        check_floorplan_bad); on the released layout scan_shift passes with
-       10,935 of 10,935 flops in chains of 1,366 to 1,367 (run 023)
+       10,935 of 10,935 flops in chains of 1,366 to 1,367 (runs 023 and 024)
    * - R12-6
      - s_axi_wdata[3] must reach a spare buffer first, or the electrical
        check's port-buffer item fails, and dmm_eco.toml must not list it as

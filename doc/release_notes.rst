@@ -19,8 +19,8 @@ beside the locked copy, an empty build folder and pinned thread counts built
 the base and the ECO and ran ``make -j2 signoff NUM_CORES=4
 SIGNOFF_ARGS=--record`` in one make (run 024). Its views and runs/signoff.csv
 were committed with no flow input changed, and ``make -j2 signoff NUM_CORES=4
-SIGNOFF_ARGS=--release`` runs on that commit in the same build folder (run
-025, not ended when these notes were written). The records are runs/022_clean_record.rst, runs/023_release.rst,
+SIGNOFF_ARGS=--release`` ran on that commit in the same build folder (run
+025, SIGNOFF PASS for the base and the ECO). The records are runs/022_clean_record.rst, runs/023_release.rst,
 runs/024_clean_record.rst and runs/025_release.rst.
 
 What changed and why
