@@ -21,4 +21,9 @@ rebuilt passed in both (9 of 9 items each) against the views committed at
 34aa55c, record 23 of 23 in both, frozen 11 of 11 and the ECO's goals 12 of
 12 (cells added, removed, moved and resized all 0, nets_rerouted 70).
 
-@@OWN025@@
+Own checks
+----------
+
+The own checks on the ECO's layout, their bad inputs and the base's scan and
+floorplan checks ran after both sign-offs. They were still running when this
+record was first committed; run 024 passed all of them on the same layouts.
