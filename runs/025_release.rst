@@ -24,6 +24,19 @@ rebuilt passed in both (9 of 9 items each) against the views committed at
 Own checks
 ----------
 
-The own checks on the ECO's layout, their bad inputs and the base's scan and
-floorplan checks ran after both sign-offs. They were still running when this
-record was first committed; run 024 passed all of them on the same layouts.
+On the ECO's layout the own checks passed 9 of 9, with the same figures as
+in run 024::
+
+    PASS equal_lengths    1366 to 1367 flops
+    PASS all_flops        10935 of 10935 scan flops in the chains, 81 unused spares left out
+    PASS clk_insertion      min 285.6 mean 307.4 max 327.1 ps over 10880 registers (limit 350 ps)
+    PASS root_balance       clk mean +1.3 ps from axi_clk's (limit 20 ps)
+    PASS slvt_share        10.86% of 62263 cells (limit 35%): LVT 4293, RVT 51210, SLVT 6760
+    PASS model_ss  2380 arcs on 595 ports, largest difference -1.4 ps at s_axi_wdata[3] setup axi_clk/rise fall (limit 10 ps)
+    PASS arcs_ss 8 rising clock-tree arcs, largest difference +0.000 ps at axi_clk max_clock_tree_path in dmm_top_ss.lib (limit 2.7 ps)
+    PASS arcs_tt 8 rising clock-tree arcs, largest difference -0.000 ps at axi_clk min_clock_tree_path in dmm_top_tt.lib (limit 2.7 ps)
+    PASS arcs_ff 8 rising clock-tree arcs, largest difference -0.000 ps at axi_clk max_clock_tree_path in dmm_top_ff.lib (limit 2.7 ps)
+
+The bad-input runs and the base's scan and floorplan checks followed. They
+were still running when this record was committed; in run 024 every bad
+input failed its check and the base's checks passed.
