@@ -37,6 +37,8 @@ in run 024::
     PASS arcs_tt 8 rising clock-tree arcs, largest difference -0.000 ps at axi_clk min_clock_tree_path in dmm_top_tt.lib (limit 2.7 ps)
     PASS arcs_ff 8 rising clock-tree arcs, largest difference -0.000 ps at axi_clk max_clock_tree_path in dmm_top_ff.lib (limit 2.7 ps)
 
-The bad-input runs and the base's scan and floorplan checks followed. They
-were still running when this record was committed; in run 024 every bad
-input failed its check and the base's checks passed.
+Every bad input then failed its check on its own item (own_checks_bad, 14
+of 14, check_vt_share's all_slvt at 100% SLVT among them). On the base
+scan_shift passed (10,932 of 10,932 flops, 84 unused spares left out), the
+floorplan check passed, and each of its four bad copies (pin, macro,
+spare_clock, high_wire) failed. The make ended with exit 0 after 7,545 s.

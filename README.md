@@ -168,7 +168,7 @@ every ECO cell is a spare of the base, the floors and every locked limit hold,
 the own checks pass 9 of 9 on the released layout with clock_arcs among them,
 and the integration notes are measured on the released layout (run 024).
 Figures in this README come from runs 024 and 025 at commits 11044bf and
-34aa55c. Run 025 passed the own checks 9 of 9 on the ECO's layout; its bad-input runs were still running at this commit (in run 024 every bad input failed its check).
+34aa55c. Run 025 passed the own checks 9 of 9 on the ECO's layout, every bad input failed its check, and the base's scan and floorplan checks passed; make ended with exit 0.
 
 Open, also a row of signoff/pending:
 
