@@ -172,9 +172,9 @@ Figures in this README come from runs 024 and 025 at commits 11044bf and
 
 Open, also a row of signoff/pending:
 
-- CI time (ci_time): CI from a fresh clone of db88667 with an empty HOME
-  passed 11 of 11 steps in 1,498 s, and 1,409 s on the platform at the last
-  landing, over the 20-minute aim. The critical path is the flow group:
+- CI time (ci_time): CI from a fresh clone of 6bd40f5 with an empty HOME
+  passed 11 of 11 steps in 1,293 s on an idle machine (1,498 s at db88667
+  beside other runs), over the 20-minute aim. The critical path is the flow group:
   synthesis (247 s) and then the frozen base's placement stages. A
   timestamped run of global placement on run 024's input (787 s, the same
   database byte for byte) spends 590 s in one step on one thread, the first
