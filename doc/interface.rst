@@ -48,7 +48,7 @@ Ports
      - 1
      - clk
      - west
-     - request valid
+     - request valid; req_valid may fall and req_data may change before the request is accepted, and only their values at the accepting edge count
    * - req_ready
      - out
      - 1
@@ -78,7 +78,7 @@ Ports
      - 8
      - clk
      - east
-     - slot s of the beat holds a record
+     - slot s of the beat holds a record; every beat offered holds at least one record
    * - resp_data
      - out
      - 256
@@ -207,7 +207,7 @@ address bits are ignored, and unused bits read as zero.
      - LEVEL_LIMIT
      - RW
      - 5
-     - bits 2:0, the level limit given to rays admitted from now on (1 to 5); bits 31:3 are ignored on a write
+     - bits 2:0, the level limit given to requests accepted from now on (1 to 5); bits 31:3 are ignored on a write
    * - 0x04
      - STATUS
      - RO, bits 3:2 W1C
@@ -222,7 +222,7 @@ address bits are ignored, and unused bits read as zero.
      - PARENTS_EXPANDED
      - RO
      - 0
-     - parents evaluated by the lanes, roots included
+     - parents evaluated by the lanes: every root, a conservative one included, and every parent read from a queue, one returned coarse included
    * - 0x10
      - RECORDS_SENT
      - RO
@@ -237,7 +237,7 @@ address bits are ignored, and unused bits read as zero.
      - CONSERVATIVE_RAYS
      - RO
      - 0
-     - rays marked conservative at ingest
+     - rays marked conservative, by the ingest or the projection
    * - 0x1C
      - ACTIVE_CYCLES
      - RO
@@ -251,7 +251,11 @@ reset or by a write of 1 to their bit of STATUS (write-one-to-clear, from
 release 1.2). A counter counts an event one clk cycle after
 it, so a read includes every event up to two clk cycles before the cycle whose
 closing edge accepts the read address. A sticky bit reads as set from the cycle
-after its event.
+after its event. A ray is in flight from the third clk edge after the edge that
+accepted its request, or later when it waited for its tag or for the
+projection, until the edge after the one that accepted its done record, so a
+lone ray adds d - a - 2 to ACTIVE_CYCLES, where a and d are the edges that
+accepted its request and its done record.
 
 The slave takes one write and one read at a time. Once a write's address has
 been accepted, s_axi_awready stays low until that write's response has been
@@ -268,10 +272,10 @@ Outcomes where requests meet
 
    * - Case
      - Outcome
-   * - LEVEL_LIMIT written with 0, 6 or 7
+   * - LEVEL_LIMIT written with 0, 6 or 7 and wstrb[0] high
      - SLVERR, the register keeps its value
    * - LEVEL_LIMIT written with wstrb[0] low
-     - OKAY, the register keeps its value
+     - OKAY, the register keeps its value, whatever the data
    * - STATUS written with wstrb[0] high
      - OKAY; bit 2 is cleared if wdata bit 2 is 1 and bit 3 if wdata bit 3 is 1, at the first clk edge after the axi_clk edge W at which the write is done (W is the edge after the later of the AW and W handshakes, and s_axi_bvalid is high from W on); every other bit is ignored
    * - STATUS written with wstrb[0] low
@@ -295,9 +299,9 @@ Outcomes where requests meet
    * - read of an unmapped address (0x20 and above)
      - SLVERR, rdata zero
    * - LEVEL_LIMIT written while rays are in flight
-     - every ray keeps the limit that LEVEL_LIMIT held at the clk edge that accepted its request; a request accepted before the write's last handshake (AW or W) takes the old limit, one accepted at or after the edge where s_axi_bvalid is first high takes the new limit, and the order is free for a request accepted between the two
+     - every ray keeps the limit that LEVEL_LIMIT held at the clk edge that accepted its request; a request accepted before the write's last handshake (AW or W) takes the old limit, one accepted at W + 1 ns or later (the first clk edge at which s_axi_bvalid is sampled high, with W as in the STATUS rows) takes the new limit, and the order is free for a request accepted between the two
    * - a request whose tag is still in flight
-     - the request is taken into the two-entry request buffer and waits there until that ray's done record has been accepted; req_ready depends only on internal state, so it falls only once the buffer is full (a combinational path from req_data to req_ready would not fit the port budgets); the waiting request enters the projection on the clk edge after the done record's handshake at the earliest
+     - the request is taken into the two-entry request buffer and waits there until that ray's done record has been accepted; req_ready depends only on internal state, so it falls only once the buffer is full (a combinational path from req_data to req_ready would not fit the port budgets); the waiting request enters the projection on the clk edge after the done record's handshake at the earliest; requests enter the projection in the order they were accepted, so a later request waits behind it even when its own tag is free
    * - several rays pending done records
      - order among rays is free; every candidate and coarse record of a ray precedes its done record (an earlier beat, or a lower slot of the same beat)
    * - resp_ready held low
@@ -309,6 +313,6 @@ Outcomes where requests meet
    * - core reset (rst_n low) alone
      - every ray is flushed and no record of it is sent after the reset; the core counters and sticky bits clear; req_ready and resp_valid are low while the core is in reset; AXI keeps answering and STATUS shows the core in reset
    * - AXI reset (axi_rst_n low) alone
-     - LEVEL_LIMIT returns to 5; the core keeps running; the AXI ready and valid outputs are low while the register logic is in reset
+     - LEVEL_LIMIT returns to 5 at the third axi_clk edge after the first one, x, that samples axi_rst_n low, so requests accepted up to x + 6 ns keep the old limit and those from x + 7 ns take 5; the core keeps running; the AXI ready and valid outputs are low while the register logic is in reset
    * - first cycle after a reset ends
      - each reset is registered at entry and passes a pipelined tree, so with the reset input sampled high at edge e, the port behind it accepts a transfer at edge e + 3 of its clock at the earliest, and never before; a request, response beat or AXI access presented from the first cycle after the reset ends is then handled normally

@@ -184,8 +184,8 @@ X48 with the stated rounding. The operands are rounded to M24 as follows:
 - u0, v0, u1 and v1 with floor,
 - du2 and dv2 exactly, because they have at most 23 significant bits,
 - slope and hmax_abs with ceil, because disp is an upper bound. hmax_abs is
-  whichever of h_min and h_max has the larger magnitude (h_max on a tie), taken
-  positive.
+  whichever of the FP32 fields h_min and h_max, after the flush, has the larger
+  magnitude (h_max on a tie), taken positive.
 
 .. list-table::
    :header-rows: 1
