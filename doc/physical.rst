@@ -199,7 +199,7 @@ and fF:
    * - dmm_func.sdc
      - sign-off, functional mode, scan_en held at 0
    * - dmm_shift.sdc
-     - sign-off, scan shift, both clocks at 10,000 ps, scan_en held at 1
+     - sign-off, scan shift, both clocks at 10,000 ps, the scan flops' SE pins held at 1 and the clock gates' SE pins left on scan_en
    * - dmm_flow.sdc
      - placement, clock tree and repair: functional clocks, scan_en free
    * - dmm_common.sdc
@@ -213,8 +213,13 @@ and scan_en = 0 disables the SI checks, so no stage would repair shift hold.
 With scan_en free, its own paths to every SE pin would be timed at 1 GHz, although
 scan_en changes only between shift and capture at the tester's 10,000 ps period.
 The flow SDC therefore gives paths from scan_en ten cycles for setup and keeps
-their hold check on the launching edge. The sign-off modes hold scan_en constant
-and need no such exception.
+their hold check on the launching edge. The functional mode holds scan_en at 0
+at its port. The shift mode holds 1 only at the SE pins of the scan flops on
+scan_en, so that their SI checks are on, and leaves the clock gates' SE pins on
+the port, so that every register has its clock; scan_en's paths to the gates
+are timed as data at the shift period and need no exception.
+scripts/check_shift_clocks.tcl counts the registers that each clock reaches in
+both modes and the SI pins whose hold the shift mode times.
 Port budgets count from the mean register clock arrival (at_mean_arrival), which
 is the clock itself until the tree is built.
 

@@ -16,7 +16,7 @@ OWN_BUILD := $(OWN_ROOT)/build/own
 OWN_TCL = env DMM_THREADS=$(OWN_THREADS) openroad -no_init -exit -threads $(OWN_THREADS)
 
 OWN_CHECKS := scan_shift four_state check_clocks check_outline check_vt_share check_pin_bands check_bumps check_models
-OWN_CHECKS += clock_arcs
+OWN_CHECKS += clock_arcs check_shift_clocks
 
 .PHONY: own_checks own_checks_bad $(addprefix own_,$(OWN_CHECKS))
 
@@ -42,6 +42,8 @@ own_check_bumps:
 	@$(call own_run,check_bumps,DMM_DATABASE=$(OWN_DATABASE) DMM_CONFIG=signoff/dmm_common.toml $(OWN_TCL) scripts/check_bumps.tcl)
 own_check_models:
 	@$(call own_run,check_models,DMM_DATABASE=$(OWN_DATABASE) DMM_VIEWS=$(OWN_VIEWS) DMM_WORK=$(OWN_BUILD)/models $(OWN_TCL) scripts/check_models.tcl)
+own_check_shift_clocks:
+	@$(call own_run,check_shift_clocks,DMM_DATABASE=$(OWN_DATABASE) DMM_SPEF=$(OWN_SPEF) DMM_WORK=$(OWN_BUILD)/shift_clocks $(OWN_TCL) scripts/check_shift_clocks.tcl)
 own_clock_arcs:
 	@$(call own_run,clock_arcs,DMM_THREADS=$(OWN_THREADS) DMM_REPORT=$(OWN_REPORT) DMM_VIEWS=$(OWN_VIEWS) DMM_DATABASE=$(OWN_DATABASE) DMM_SPEF=$(OWN_SPEF) python3 scripts/clock_arcs.py)
 
@@ -59,7 +61,7 @@ OWN_FAULTS := check_bumps:shifted_map:straps_normal scan_shift:crossed_input:cha
     check_vt_share:all_slvt:slvt_share check_pin_bands:resp_pin_up:band_match \
     check_pin_bands:lef_no_symmetry:lef_symmetry check_pin_bands:lef_pin_moved:lef_pins check_models:moved_arc:model_ss \
     check_models:tree_with_driver:clock_tree_ss
-OWN_FAULTS += clock_arcs:late_tree:arcs_tt
+OWN_FAULTS += clock_arcs:late_tree:arcs_tt check_shift_clocks:port_case:registers_clk
 
 own_checks_bad:
 	@mkdir -p $(OWN_BUILD)/bad; missed=0; for entry in $(OWN_FAULTS); do \
