@@ -3,10 +3,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 
 # Shift is on in this mode: scan_en is 1. The constant goes on the SE pins of the scan flops on
-# scan_en, which turns their D checks off and their SI checks on; the unused spares' SE pins are
-# tied low. The clock gates' SE pins stay on the scan_en port, since with SE held at 1 the timer
-# passes no clock through a gate and would leave every register behind one unclocked; scan_en's
-# paths to them are timed as data.
+# scan_en (the unused spares' SE pins are tied low); the Liberty views put no condition on the D
+# and SI checks, so both stay timed. The clock gates' SE pins stay on the scan_en port, since with
+# SE held at 1 the timer passes no clock through a gate and would leave every register behind one
+# unclocked; scan_en's paths to them are timed as data.
 set scan_enables {}
 foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
     set pin [get_pins -of_objects $flop -filter "name == SE"]

@@ -207,17 +207,17 @@ and fF:
    * - dmm_func_ports.sdc
      - functional port budgets, read by dmm_func.sdc and dmm_flow.sdc
 
-The flow uses scan_en free because either constant hides one kind of path from
-OpenSTA: scan_en = 1 holds every clock gate's SE high, which passes no edge,
-and scan_en = 0 disables the SI checks, so no stage would repair shift hold.
-With scan_en free, its own paths to every SE pin would be timed at 1 GHz, although
-scan_en changes only between shift and capture at the tester's 10,000 ps period.
-The flow SDC therefore gives paths from scan_en ten cycles for setup and keeps
-their hold check on the launching edge. The functional mode holds scan_en at 0
-at its port. The shift mode holds 1 only at the SE pins of the scan flops on
-scan_en, so that their SI checks are on, and leaves the clock gates' SE pins on
-the port, so that every register has its clock; scan_en's paths to the gates
-are timed as data at the shift period and need no exception.
+The Liberty views put no condition on the scan flops' D and SI checks, so
+every mode times both. A constant 1 on a clock gate's SE pin, however, passes
+no edge in OpenSTA and leaves every register behind the gate unclocked. The
+flow therefore leaves scan_en free. Its own paths to every SE pin would then be
+timed at 1 GHz, although scan_en changes only between shift and capture at the
+tester's 10,000 ps period, so the flow SDC gives paths from scan_en ten cycles
+for setup and keeps their hold check on the launching edge. The functional mode
+holds scan_en at 0 at its port. The shift mode holds 1 only at the SE pins of
+the scan flops on scan_en and leaves the clock gates' SE pins on the port, so
+that every register has its clock; scan_en's paths to the gates are timed as
+data at the shift period and need no exception.
 scripts/check_shift_clocks.tcl counts the registers that each clock reaches in
 both modes and the SI pins whose hold the shift mode times.
 Port budgets count from the mean register clock arrival (at_mean_arrival), which
