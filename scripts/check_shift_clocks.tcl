@@ -70,7 +70,11 @@ if {[info exists env(DMM_SHIFT_MODE)]} {
             if {[string is double -strict $slack] && abs($slack) < 1e6} { incr timed }
         }
         puts $out [list si_pins [llength $chained] $timed]
-        set path_end [lindex [find_timing_paths -to $chained -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+        # one path for each path group, so the worst is the least of them
+        set path_end ""
+        foreach candidate [find_timing_paths -to $chained -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+            if {$path_end eq "" || [$candidate slack] < [$path_end slack]} { set path_end $candidate }
+        }
         if {$path_end eq ""} {
             puts $out [list si_hold none]
         } else {
