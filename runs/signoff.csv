@@ -18,7 +18,7 @@ dmm,period_ns,1
 dmm,power_mw,64.3712
 dmm,setup_slack_ns,0.026741
 dmm,synth_cells,59497
-dmm,timed_endpoints,45956
+dmm,timed_endpoints,46043
 dmm,wire_length_um,412154
 dmm_eco,bench_cycles,5229
 dmm_eco,bench_narrow_bound_parents_per_cycle,1.546
@@ -39,5 +39,5 @@ dmm_eco,period_ns,1
 dmm_eco,power_mw,64.3789
 dmm_eco,setup_slack_ns,0.026733
 dmm_eco,synth_cells,59324
-dmm_eco,timed_endpoints,45968
+dmm_eco,timed_endpoints,46055
 dmm_eco,wire_length_um,413271
