@@ -64,14 +64,18 @@ assertions in the RTL, and sign-off runs.
      - model tests ``test_dr5_vertical`` and
        ``test_dr5_tiny_in_plane_direction``; bench run ``vertical``
    * - DR-6
-     - Scan-shift hold was never repaired, because in both mode SDCs the
-       scan hops are untimed.
+     - Scan-shift hold was never repaired, and with scan_en held at 1 the
+       shift mode passes no clock through a clock gate, so it times the scan
+       hops of the ungated registers alone.
      - serious
      - Placement, clock tree and repair use one flow SDC with scan_en left
-       free; the mode SDCs serve sign-off alone.
-     - sign-off timing, mode shift, hold at FF: +1.9 ps in run 013, with the
-       chains ordered along the clock trees (+0.5 ps in run 011, stitched by
-       location)
+       free. The shift SDC holds 1 only at the scan flops' SE pins and leaves
+       the clock gates' SE pins on scan_en, so every register has its clock
+       in shift.
+     - own check check_shift_clocks (registers clocked in shift against func
+       on both clocks, chained SI pins timed; fails with scan_en held at its
+       port); sign-off timing, mode shift, hold at FF: +6.1 ps (base) and +6.5 ps (ECO) in run
+       027 (release 1.3, commit a374348)
    * - DR-7
      - With resp_ready low, done records for 20 rays had no room while their
        tags were already free.

@@ -13,7 +13,10 @@ build of release 1.2 (make signoff from a fresh clone with an empty build
 folder), and from
 the ECO's final database of that run (build/eco/pnr/final.odb) with its
 extracted parasitics, as each section says. A figure of an earlier release is
-named as such.
+named as such. Release 1.3 changes only the shift constraints and keeps that
+layout: run 026 built it again from a fresh clone with the same figures and
+views, and the skew bounds between the clock pins are measured on its
+database.
 
 Views
 -----
@@ -194,10 +197,10 @@ the same amount. scripts/domain_skew.tcl times those paths on the final
 database in both modes at SS, TT and FF, once as sign-off does and once with
 each pin's driver delay taken out by a negative source latency, so that both
 pins see the clock edge at the same time, as in the table above. On release
-1.2's final database (run 024's ECO layout), with its extracted parasitics, the
+1.3's final database (run 026's ECO layout), with its extracted parasitics, the
 worst slacks are (ps):
 
-.. list-table:: Register paths between the domains, both pins on the edge, 5% OCV, run 024
+.. list-table:: Register paths between the domains, both pins on the edge, 5% OCV, run 026
    :header-rows: 1
 
    * - Mode
@@ -227,9 +230,9 @@ worst slacks are (ps):
    * - shift
      - SS, TT, FF
      - 9,490 or more
-     - 45.4 or more
-     - 4,762 or more
-     - 5,034 or more
+     - as func
+     - 4,761 or more
+     - as func
 
 A clock pin that arrives late by some amount takes that much hold from the
 paths into its domain and setup from the paths out of it. So clk may reach its
@@ -245,14 +248,10 @@ The STATUS clear of release 1.2 added register paths from axi_clk to clk, from
 its request flop (spare_03_flop_0) into spare_03_flop_1 and
 regs.conservative_seen, and from regs.write_value[2] through the clear terms
 into regs.overflow_seen. They set the worst setup from axi_clk to clk in
-functional mode, and they are the only paths from axi_clk to clk that the shift
-reading finds, with at least 45.4 ps of hold. In shift mode the worst path from
-clk to axi_clk is the lockup latch's hop in chain 7, with about 5 ns to spare.
-Note that the shift row covers the registers on ungated branches only. With the
-shift constraints, which hold the SE pin of every clock gate at 1, the script's
-timer finds no clock arrival behind a clock gate (10,361 of the 10,946 register
-clock pins that functional mode clocks on run 024's database), while sign-off's
-own shift timing reaches every register. The script runs again on a new layout
+functional mode. The shift reading clocks every register and times the D and
+SI pins alike, so its worst hold each way is the functional one; its worst
+setup from clk to axi_clk is the lockup latch's hop in chain 7, with about
+4.8 ns to spare. The script runs again on a new layout
 with::
 
     DMM_DATABASE=build/eco/pnr/final.odb DMM_SPEF=build/eco/views/dmm_top.spef \

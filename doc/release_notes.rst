@@ -1,6 +1,87 @@
 Killarney-DMM release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit a374348. It mends the scan-shift constraints, so
+that sign-off's shift mode clocks every register, the ones behind clock gates
+included, and signs off the base and the ECO again with them. The RTL, the
+flow, the layouts and the hand-off views are release 1.2's. By the release
+sequence of design review R11-4, a fresh clone beside the locked copy with an
+empty build folder built both layouts and ran ``make -j2 signoff NUM_CORES=4
+SIGNOFF_ARGS=--record`` (run 026), the record was committed with no flow input
+changed, and ``make -j2 signoff NUM_CORES=4 SIGNOFF_ARGS=--release`` ran on
+that commit in the same build folder (run 027). The records are
+runs/026_clean_record.rst and runs/027_release.rst.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Shift constraints. constraints/dmm_shift.sdc held scan_en at 1 at its port.
+  The constant reached the SE pin of every clock gate, where OpenSTA passes no
+  clock edge, so the shift mode clocked only the registers on ungated
+  branches. It now holds 1 at the SE pins of the scan flops on scan_en and
+  leaves the clock gates' SE pins on the port, whose paths to them are timed
+  as data at the shift period. The own script scripts/domain_skew.tcl reads
+  the same file, so its shift rows now cover every register.
+- Own check. scripts/check_shift_clocks.tcl (make own_checks) counts the
+  registers whose clock pin has an arrival on each clock in shift against
+  functional mode, and the chained SI pins whose hold the shift mode times,
+  and gives the worst hold on them at FF. Its bad input holds scan_en at the
+  port again and fails.
+- Comments and documents. The Liberty views put no condition on the scan
+  flops' D and SI checks, so both modes time both, and the functional mode
+  timed every scan hop's hold before this release too. The constraint
+  comments and the physical design document say so.
+
+Figures
+~~~~~~~
+
+Sign-off's figures of the release run 027 equal release 1.2's (run 024) but
+for the timed endpoints, which grow by the 87 clock-gate SE pins that shift
+mode now times (46,043 for the base, 46,055 for the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 1.2 ECO
+     - 1.3 base
+     - 1.3 ECO (released)
+   * - setup slack, func, SS; hold slack, func and shift, FF
+     - at least +10 ps and +2 ps
+     - +26.7 ps; +6.5 ps
+     - +26.7 ps; +6.1 ps
+     - +26.7 ps; +6.5 ps
+   * - registers clocked in shift, clk and axi_clk (own check)
+     - as in func
+     - 561 and 24 of 10,890 and 56 (run 026's layout, 1.2's constraints)
+     - not run on the base
+     - 10,890 and 56
+   * - chained SI pins with shift hold timed; worst, FF (own check)
+     - all
+     - 573 of 10,935; +10.3 ps
+     - not run on the base
+     - 10,935 of 10,935; +7.0 ps
+   * - macro's own power
+     - 1.2: at most 2% over 1.1
+     - 18.875 mW
+     - 18.867 mW
+     - 18.875 mW
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The flow SDC's comment still says that either constant on scan_en hides
+  one kind of path from OpenSTA; only a 1 does, since the SI checks carry no
+  condition. The file is an input of every stage of the frozen base, so it is
+  left as it is.
+- Release 1.2's weaknesses stand, but the one on scripts/domain_skew.tcl's
+  shift rows, which this release mends. A clean build repeated run 024's layout this
+  time (run 026), which does not show that it always will.
+
 Release 1.2
 -----------
 

@@ -29,3 +29,4 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,stan
 024-clean-record-1.2,11044bf,"make -j2 signoff --record in a fresh clone with an empty build folder, one make (base and ECO, models keep the clk pin's wire)",26.7,0,6.1,0,0,9451,"base SIGNOFF OPEN (28 passed, open only rebuilt); ECO 30 passed, open only rebuilt, frozen 11 of 11; detailed routing differed from run 022 (setup +27.3 against +24.9 ps), base ECO stage split net3868 and its DRT-1231 retry rerouted the design (3,286 s); 27 spares, 0 cells added/removed/moved/resized, 70 nets rerouted; own power 18.867 / 18.875 mW; port skew 14.9 ps"
 025-release-1.2,34aa55c,"whole sign-off of base and ECO, --release (build folder of run 024)",26.7,0,6.1,0,0,9451,"SIGNOFF PASS dmm (30 passed) and dmm_eco (32 passed) with the release bars; rebuilt 9 of 9 each against the views of run 024"
 026-clean-record-1.3,069cb71,"layouts by make -j2 backend handoff eco_backend in a fresh clone of e4cf82d with an empty build folder, then make -j2 signoff --record at 069cb71 in the same folder (mended shift constraints)",26.7,0,6.1,0,0,9451,"SIGNOFF PASS dmm (29 passed) and dmm_eco (31 passed) with --record; every stage repeated run 024, views equal to 34aa55c's; shift clocks 10,890 and 56 registers (561 and 24 with 1.2's shift constraints); own checks 10 of 10, bad inputs 15 of 15; timed_endpoints 46,043 / 46,055"
+027-release-1.3,a374348,"whole sign-off of base and ECO, --release (build folder of run 026)",26.7,0,6.1,0,0,9451,"SIGNOFF PASS dmm (30 passed) and dmm_eco (32 passed) with the release bars; rebuilt 9 of 9 and record 23 of 23 each; shift hold at FF +6.1 / +6.5 ps, every register clocked; own checks 10 of 10, bad inputs 15 of 15"
