@@ -211,7 +211,9 @@ Open, also a row of signoff/pending:
 - CI time (ci_time): CI from a fresh clone of 6bd40f5 with an empty HOME
   passed 11 of 11 steps in 1,293 s on an idle machine (1,498 s at db88667
   beside other runs), and CI at the landing of e4cf82d passed in 1,535 s,
-  over the 20-minute aim. The critical path is the flow group:
+  over the 20-minute aim. A fresh clone of db55d7c with an empty HOME passed
+  in 748 s on an idle machine whose flow stages ran in about half of run
+  024's times; the row stays open until CI's own machine shows the aim met. The critical path is the flow group:
   synthesis (247 s) and then the frozen base's placement stages. A
   timestamped run of global placement on run 024's input (787 s, the same
   database byte for byte) spends 590 s in one step on one thread, the first
